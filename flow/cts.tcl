@@ -110,11 +110,12 @@ estimate_parasitics -placement
 report_cts -out_file [stage_report 6_cts_tree.rpt]
 
 # SRAM LEAD
-# The macros' clock pins should arrive about 0.4 ns before the flip-flops, which lengthens the
-# read paths and covers most of the macros' input hold. A buffer ahead of the later of the two
-# trees moves the lead toward that value, one step at a time.
-set sram_lead 0.4
-set lead_tolerance 0.05
+# The macros' clock pins should arrive about 0.35 ns before the flip-flops, which lengthens the
+# read paths and covers most of the macros' input hold while the spread of the register tree
+# still fits the 0.6 ns skew window. A buffer ahead of the later of the two trees moves the lead
+# toward that value, one step at a time.
+set sram_lead 0.35
+set lead_tolerance 0.08          ;# more than half of one delay buffer's step
 set delay_cell sg13g2_buf_4
 
 proc mean_arrival {pins} {
@@ -155,8 +156,81 @@ if {abs($lead - $sram_lead) > 2 * $lead_tolerance} {
   puts [format "WARNING CLOCK SRAM lead %.3f ns misses %.1f ns" $lead $sram_lead]
 }
 
+# RESULT CLOCK LAG
+# The host answers rclk with res_ready, and the result registers capture it at the next pclk
+# edge, so rclk leaves the trunk well ahead of the register and SRAM trees. The buffers below
+# hold both trees back behind the rclk tap by RESULT_CLOCK_LAG, which the result outputs'
+# setup and the insertion cap leave room for.
+set root_net [output_net $root]
+set rclk_tap "[$rclk_feed getName]/A"
+set start_arrival [mean_arrival $register_pins]
+set lag_cells {}
+for {set step 0} {$step < 12} {incr step} {
+  set lag [expr {[mean_arrival $register_pins] - $start_arrival}]
+  puts [format "CLOCK registers held %.3f ns behind the rclk tap's start" $lag]
+  if {$lag >= $RESULT_CLOCK_LAG - $lead_tolerance} {
+    break
+  }
+  set held {}
+  foreach pin [$root_net getITerms] {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {[$pin isInputSignal] && $name ne $rclk_tap} {
+      lappend held $name
+    }
+  }
+  lappend lag_cells [new_buffer [list -load_pins $held -buffer_cell $delay_cell \
+    -location $centre -buffer_name pclk_lag -net_name pclk_lag]]
+  estimate_parasitics -placement
+}
+set lag [expr {[mean_arrival $register_pins] - $start_arrival}]
+if {$lag < $RESULT_CLOCK_LAG - $lead_tolerance} {
+  error [format "the register tree is only %.3f ns behind the rclk tap, not %.1f ns" $lag $RESULT_CLOCK_LAG]
+}
+puts [format "CLOCK registers %.3f ns, SRAMs %.3f ns after the lag" [mean_arrival $register_pins] [mean_arrival $sram_clock_pins]]
+
+# RESULT REGISTERS
+# The fenced result registers sit in a corner with leaves of their own, which the tree builder
+# left early. Each of those leaves is held back by a buffer ahead of it until the registers'
+# mean arrival comes within the tolerance of the whole tree's, as the port timing expects.
+set fence_group [$block findGroup $RESULT_FENCE]
+set fence_pins {}
+foreach inst [$fence_group getInsts] {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    lappend fence_pins "[$inst getName]/CLK"
+  }
+}
+set fence_pins [get_pins $fence_pins]
+set fence_cells {}
+for {set step 0} {$step < 6} {incr step} {
+  set offset [expr {[mean_arrival $fence_pins] - [mean_arrival $register_pins]}]
+  puts [format "CLOCK fenced result registers %+.3f ns from the mean" $offset]
+  if {$offset >= -$lead_tolerance} {
+    break
+  }
+  set leaves {}
+  foreach pin [$fence_group getInsts] {
+    set clock [$pin findITerm CLK]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    foreach driver [[$clock getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leaf [$driver getInst]
+        if {[lsearch -exact $leaves $leaf] < 0} {
+          lappend leaves $leaf
+        }
+      }
+    }
+  }
+  foreach leaf $leaves {
+    lappend fence_cells [new_buffer [list -load_pins [list "[$leaf getName]/A"] -buffer_cell $delay_cell \
+      -location [instance_centre $leaf] -buffer_name pclk_result -net_name pclk_result]]
+  }
+  estimate_parasitics -placement
+}
+
 # The trunk is drawn by hand, so the later repairs leave it as it stands.
-foreach inst [concat [list $root $tree_driver $sram_driver $rclk_feed $rclk_buffer] $delay_cells] {
+foreach inst [concat [list $root $tree_driver $sram_driver $rclk_feed $rclk_buffer] $delay_cells $lag_cells $fence_cells] {
   set_dont_touch [get_cells [$inst getName]]
 }
 
@@ -181,6 +255,9 @@ report_stage_figures 6_cts
 set report [open [stage_report 6_cts.rpt] a]
 puts $report [format "pclk_register_arrival_mean_ns %.3f" [mean_arrival $register_pins]]
 puts $report [format "pclk_sram_arrival_mean_ns %.3f" [mean_arrival $sram_clock_pins]]
+puts $report [format "pclk_lag_behind_rclk_tap_ns %.3f (%d buffers)" $lag [llength $lag_cells]]
+puts $report [format "pclk_result_registers_from_mean_ns %+.3f (%d buffers)" \
+  [expr {[mean_arrival $fence_pins] - [mean_arrival $register_pins]}] [llength $fence_cells]]
 close $report
 report_clock_latency -clock pclk
 

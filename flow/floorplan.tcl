@@ -256,9 +256,30 @@ puts [format "RECORD strip %.1f um below each record macro" [expr {$slot_height 
 # KEEP-OUTS
 cut_rows -halo_width_x [lindex $MACRO_PLACE_HALO 0] -halo_width_y [lindex $MACRO_PLACE_HALO 1]
 
-# The result wires run down the channel east of the record column, so it takes only repeaters.
+# RESULT FENCE
+# The host's res_ready comes from its rclk edge and reaches the result registers less than
+# half a nanosecond before they capture, so the cells between the res_ready pad and the first
+# flip-flops are fenced in the top of the channel east of the record column, beside that pad.
+# Placement fills the fence, once the flip-flops have their scan versions.
 set channel_x [expr {$record_x + $record_width + [lindex $MACRO_PLACE_HALO 0]}]
-create_blockage -region [list $channel_x $core_y $core_right $core_top] -max_density $RESULT_CHANNEL_DENSITY
+set ready_pad [$block findInst [dict get $pad_of_port res_ready]]
+set pad_box [$ready_pad getBBox]
+set pad_y [microns [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
+set fence_x0 [snap_up $channel_x $site_width]
+set fence_x1 $core_right
+set fence_y1 [expr {min($core_top, $core_y + [snap_up [expr {$pad_y + $RESULT_FENCE_HEIGHT / 2 - $core_y}] $row_height])}]
+set fence_y0 [expr {$fence_y1 - [snap_up $RESULT_FENCE_HEIGHT $row_height]}]
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block $RESULT_FENCE]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+  [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+odb::dbGroup_create $region $RESULT_FENCE
+puts [format "FENCE %s %.2f %.2f %.2f %.2f um" $RESULT_FENCE $fence_x0 $fence_y0 $fence_x1 $fence_y1]
+
+# The result wires run down the channel east of the record column, so below the fence it takes
+# only repeaters.
+create_blockage -region [list $channel_x $core_y $core_right $fence_y0] -max_density $RESULT_CHANNEL_DENSITY
 
 # REPORT
 set report [open [stage_report 1_floorplan.rpt] w]
@@ -266,6 +287,7 @@ puts $report [format "die_side_um %.2f" $die_side]
 puts $report [format "core_um %.2f %.2f %.2f %.2f" $core_x $core_y [expr {$core_x + $core_width}] $core_top]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "result_fence_um %.2f %.2f %.2f %.2f" $fence_x0 $fence_y0 $fence_x1 $fence_y1]
 puts $report [format "utilization_pct %.1f" [expr {100 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 foreach inst [lsort [dict values $macros]] {
   set box [$inst getBBox]

@@ -22,6 +22,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_hold 0.05
+# Setup repair strings buffers along nets that design repair has passed, such as the scan
+# enable's, and the routed wires come out slower than the estimate: design repair runs once
+# more with a margin.
+repair_design -slew_margin $REPAIR_SLEW_MARGIN
 detailed_placement
 global_route -end_incremental
 

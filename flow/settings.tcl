@@ -20,11 +20,16 @@ set IO_EAST_PINS {VSS IOVDD VDD VSS res_data[0] res_data[1] res_data[2] IOVSS re
 set IO_NORTH_PINS {IOVDD VSS IOVSS VDD res_data[8] res_data[9] IOVDD res_data[10] res_data[11] VSS res_data[12] res_data[13] IOVSS res_data[14] res_data[15] VDD}
 
 # MACROS
-set MACRO_PLACE_HALO {10.0 2.0}    ;# keep-out around every macro, x and y
+set MACRO_PLACE_HALO {10.0 3.0}    ;# keep-out around every macro, x and y; 3 um in y keeps the
+                                    ;# p-well between a row's n-well and a macro's over 1.8 um (NW.b1)
 set MACRO_ORIENTATIONS {R0 MX}
 set FRONT_BAND_HEIGHT 200.0         ;# logic band between the row buffers
 set PARENT_CHANNEL 60.0             ;# lower row buffer to parent table
 set RESULT_CHANNEL 40.0             ;# record column to the core's east edge
+set RESULT_FENCE result_ready
+set RESULT_FENCE_HEIGHT 150.0       ;# fence for the res_ready cone, centred on its pad
+set RESULT_FENCE_CELLS 200          ;# the cone must stay this small to fit
+set RESULT_FENCE_FILL 0.6           ;# most of the fence that its cells may take
 
 # TRACKS
 set TRACK_LAYERS {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -61,7 +66,11 @@ set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 set RESULT_CHANNEL_DENSITY 20
 
+# CLOCK TREE
+set RESULT_CLOCK_LAG 1.2            ;# ns the register and SRAM trees trail the rclk tap
+
 # ROUTE
+set REPAIR_SLEW_MARGIN 10           ;# percent kept below the slew limit at global route
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set ROUTING_LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
