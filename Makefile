@@ -72,8 +72,8 @@ ci:
 # The project's own checks cover what the sign-off command does not measure: insertion and
 # skew with the SRAM clock pins, the hold-cell share, the scan shift through every chain and
 # the four-state netlist run. Each runs once on a damaged copy as well.
-OWN_CHECKS := clock-check hold-share scan-shift x-check
-OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest
+OWN_CHECKS := clock-check hold-share scan-shift x-check test-pin-map-check
+OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest test-pin-map-selftest
 
 signoff:
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) final

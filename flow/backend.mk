@@ -84,3 +84,26 @@ hold-share-selftest: $(RESULTS_DIR)/6_cts.odb
 	@echo "hold share self-test: the flooded database fails"
 
 .PHONY: clock-check clock-check-selftest hold-share hold-share-selftest
+
+# TEST-PIN MAP
+# doc/test_pins.rst is generated from the routed netlist, each chain traced pin to pin and held
+# to the stitching step's chain map. The check regenerates it and compares; the self-test cuts
+# one chain in a copy of the netlist and must see the trace fail.
+TEST_PIN_MAP = python3 scripts/test_pin_map.py --netlist $(RESULTS_DIR)/final.v --chains $(RESULTS_DIR)/scan_chains.txt
+
+test-pin-map: $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt
+	$(TEST_PIN_MAP) --output doc/test_pins.rst
+
+test-pin-map-check: $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt
+	$(TEST_PIN_MAP) --output doc/test_pins.rst --check
+
+test-pin-map-selftest: $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt
+	@mkdir -p $(CHECK_SCRATCH)
+	python3 scripts/scan_shift/break_chain.py $(RESULTS_DIR)/scan_chains.txt $(RESULTS_DIR)/final.v \
+	  $(CHECK_SCRATCH)/cut_chain.v --chain 3
+	! python3 scripts/test_pin_map.py --netlist $(CHECK_SCRATCH)/cut_chain.v --chains $(RESULTS_DIR)/scan_chains.txt \
+	  --output $(CHECK_SCRATCH)/test_pins.rst > $(CHECK_SCRATCH)/test_pin_map.log 2>&1
+	grep -q "chain 3" $(CHECK_SCRATCH)/test_pin_map.log
+	@echo "test-pin map self-test: the cut chain fails"
+
+.PHONY: test-pin-map test-pin-map-check test-pin-map-selftest
