@@ -70,8 +70,9 @@ ci:
 
 # FULL RUN
 # The project's own checks cover what the sign-off command does not measure: insertion and
-# skew with the SRAM clock pins, the hold-cell share, the scan shift through every chain and
-# the four-state netlist run. Each runs once on a damaged copy as well.
+# skew with the SRAM clock pins, the hold-cell share, the scan shift through every chain, the
+# four-state netlist run and the test-pin map. Each runs once on a damaged copy as well.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 OWN_CHECKS := clock-check hold-share scan-shift x-check test-pin-map-check
 OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest test-pin-map-selftest
 
@@ -81,7 +82,7 @@ signoff:
 	for step in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi
 
 .PHONY: help synth place lock-design-bench early check check-placed check-floorplan check-selftest check-cases ci signoff
