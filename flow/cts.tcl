@@ -241,9 +241,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Hold is repaired at both corners with 0.1 ns in hand, which the macros' inputs need.
+# Hold is repaired at both corners with 0.1 ns in hand, which the macros' inputs need. With
+# both corners in one session the forwarded rclk gets mixed latencies, and this repair put up
+# to 1.2 ns of delay cells on result outputs whose hold had 0.6 ns to spare at sign-off's fast
+# corner. Their hold is left to the routed stages, which time each mode and corner as a scene
+# of its own.
 repair_design
 repair_timing -setup
+set_false_path -hold -to [get_ports {res_data[*] res_valid}]
 repair_hold 0.1
 
 detailed_placement
