@@ -152,3 +152,28 @@ their ``+test`` argument.
      - The SPI port serves a transfer only if the chip select was seen high after the reset
        ended; an earlier one is ignored whole.
      - ``resets``, ``clock_stops``
+   * - P4
+     - After routing, ``res_ready`` still missed the result registers by 1.13 ns at the slow
+       corner: the 10 pF output pad puts ``rclk`` at its pin 5.7 ns after the ``pclk`` edge, the
+       host answers 4.5 ns later, and the registers, spread along the result pads, were 1.5 ns of
+       wire away and clocked only 1.1 ns after ``rclk`` left the trunk.
+     - high
+     - The cells from the ``res_ready`` pad to the first flip-flops are fenced beside that pad,
+       and the register and SRAM trees trail the ``rclk`` tap by 1.2 ns, which the insertion cap
+       and the result outputs' setup leave room for.
+     - Sign-off timing of the routed layout in every mode: ``res_ready`` and the result outputs
+       both about +0.55 ns of setup
+   * - P5
+     - The tree stage repaired hold with both corners in one session, where the forwarded clock's
+       latency mixes them, and padded the result outputs with up to 1.2 ns of delay cells that
+       sign-off's fast corner did not need; one output kept 0.08 ns of setup.
+     - medium
+     - The tree stage leaves the result outputs out of its hold repair; the routed stages repair
+       them per mode and corner.
+     - Sign-off timing: output hold +0.55 ns at the fast corner without those cells
+   * - P6
+     - A 2 um keep-out above and below the macros left 1.5 to 1.8 um of p-well between a row's
+       n-well and a macro's, under the 1.8 um of rule NW.b1: 261 markers at the record macros.
+     - medium
+     - The keep-out is 3 um in y.
+     - Sign-off DRC on the finished layout

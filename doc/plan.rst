@@ -235,16 +235,24 @@ event bus runs up the column's west side. The descriptor macro tops the column n
 finalizer and the north-east result pads. The SPI port, TAP and self-test sequencer sit at the
 south, near their pads. No macro is turned by 90 degrees.
 
+The cells between the ``res_ready`` pad and the first flip-flops behind it (the 16 output
+registers, the output state and the FIFO read pointer, 69 cells with 21 flip-flops) are fenced in
+a 30 x 151 um region at the top of the result channel, beside the ``res_ready`` pad, so that the
+host's ready reaches them over tens of microns rather than the 1.5 mm that the result pads span.
+The rest of the channel holds repeaters only. The macros' keep-out is 10 um in x and 3 um in y;
+the 3 um keep the p-well between a row's n-well and a macro's over the 1.8 um of rule NW.b1.
+
 Die and core
 ~~~~~~~~~~~~
 
 The plan's estimate was a core of 1,912 um from 1.4245 mm2 of macros at 16 lanes and 0.55 mm2 of
 cells. At 12 lanes the ten macros take 1,238,119 um2 (two 685.49 x 385.37 um row buffers, one
 419.95 x 136.97 um parent table and seven 784.48 x 118.78 um record and descriptor macros), and
-the synthesized netlist has 855,961 um2 of cells. The floorplan script fixes the outline from
+the synthesized netlist has 862,929 um2 of cells. The floorplan script fixes the outline from
 these measured areas, ``core side = sqrt((macro area + cell area) / 0.54)``, which gives a core of
-1,969 um. The pads stand outside the core ring, 180 um deep, with bond pads and the seal ring
-outside them, so the die is 2,678 um on a side. Utilization is 54.0% at the floorplan and about
+1,972.8 um. The pads stand outside the core ring, 180 um deep, with bond pads and the seal ring
+outside them, so the die is 2,682 um on a side (floorplan report of the layout at commit
+58775c4). Utilization is 54.0% at the floorplan and about
 58% after placement, when scan flip-flops and repair buffers have been added.
 
 RTL freeze
@@ -298,9 +306,14 @@ Pixel inputs arrive 4.5 ns late and 1.0 ns early against the ``pclk`` pin. With 
 flip-flops about 3 ns after the pin at the slow corner (1.6 ns at the fast corner), setup has
 about 4.8 ns to spare and hold needs about 0.7 ns of added delay at the fast corner.
 
-Result outputs are timed against ``rclk`` at its pin. ``rclk`` leaves the trunk ahead of the leaf
-levels, so it reaches its pin about 1 ns after the ``pclk`` pin while the result registers are
-clocked about 3 ns after it. The data then reaches the pins at about 7.7 to 8.2 ns at the slow
-corner, against a required time of 10.2 to 10.4 ns. The host's ``res_ready`` is captured by the
-result registers at the next ``pclk`` edge, which falls inside the window in which the host holds
-it.
+Result outputs are timed against ``rclk`` at its pin. ``rclk`` leaves the trunk at the root buffer,
+ahead of nine delay buffers that hold the register and SRAM trees 1.2 ns back, so it reaches its
+output pad 0.88 ns after the ``pclk`` pin while the registers are clocked 2.98 ns after it on
+average (slow corner, the project's clock check on the layout at commit 58775c4). The 10 pF output
+pad adds about 4.1 ns to ``rclk``, so the host sees its edge about 5.7 ns after the ``pclk`` edge
+and answers with ``res_ready`` 4.5 ns later. That arrives at the pad's core side at 11.3 ns and at
+the fenced result registers 0.6 ns later, against a capture edge at 13.0 ns and a required time of
+12.5 ns (sign-off timing of that layout). The sum of the ``res_ready`` slack and the result
+outputs' setup slack does not depend on where the clocks stand, so the lag of the trees splits it
+between them: ``res_ready`` keeps 0.54 ns and the outputs 0.57 ns. The hold of the outputs at the
+fast corner gains from the same lag.
