@@ -78,3 +78,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - 0 router
      - 1,085,345 um2
      - routed_second.rst
+   * - Third routed layout, result fence and clock lag
+     - 10ba9ba, 58775c4
+     - GDS, sign-off timing and electrical
+     - +0.076; +0.540 (func)
+     - 0
+     - +0.101; +0.102 (all modes)
+     - 0
+     - 0 router
+     - 1,090,930 um2
+     - routed_third.rst

@@ -11,36 +11,44 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 
 ![Placed layout](runs/layout.png)
 
-The design is **not signed off**: no whole sign-off run has finished yet, and the checks run so
-far leave setup on the `res_ready` input, the scan enable's slew at the result registers, the locked top-layer limit and NW.b1
-markers at the record macros open. The RTL is frozen at commit fb163d8. The table gives each
-target against the latest measurement, the run that made it and the commit it ran on. Open items
-stand in `signoff/pending`.
+The design is **not signed off**. The first whole sign-off run (`make signoff`, commit 9491f5a,
+record [runs/signoff_first.rst](runs/signoff_first.rst)) ends `SIGNOFF OPEN`: 27 checks pass,
+among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
+simulation of the synthesized and the final netlist, equivalence and coverage. Two items stay
+open, both in `signoff/pending`: the mutant bar (25 of 30 caught, bar 26) and the locked top-layer
+limit, which counts the bond pads' TopMetal2 port pins and so misstates the requirement for a
+padded chip. The RTL is frozen at commit fb163d8. The table gives each target against the latest
+measurement, the run that made it and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | bench run `workload` | 72fd809 | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | bench run `mbist` | 72fd809 | met |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only design,bench` | 72fd809 | met |
-| Line and branch coverage | 90% | 98.96% / 98.08% | `signoff --only coverage` | fb163d8 | met |
-| Mutants, all modules | 26 of 30 | 25 of 30 | `signoff --only mutants` | 72fd809 | open |
-| Mutants, control | 14 of 20 | 18 of 20 | `signoff --only mutants` | 72fd809 | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | `make synth` | fb163d8 | above plan |
-| Utilization | 54% | 54.0% floorplan, 59.7% routed | `make final` | 43dbacd | met |
-| Setup, slow corner, func, capture, mbist | >= 0 | -1.13 ns (`res_ready`) | routed_second | 43dbacd | open |
-| Hold, every mode and corner | >= 0 | +0.084 ns | routed_second | 43dbacd | met |
-| Setup and hold, shift and tap | >= 0 | met at every corner (-7.47 / -1.72 ns before) | routed_second | 43dbacd | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 2.115 ns | `make clock-check` | 43dbacd | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.395 ns | `make clock-check` | 43dbacd | met |
-| Hold-cell share | < 8% | 1.93% | `make hold-share` | 43dbacd | met |
-| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%) | `make place` | 43dbacd | met |
-| Static IR drop | <= 1.6% | 0.30% (77.7 mW) | routed_second | 43dbacd | met |
-| Router violations, antennas | 0 | 0, 0 | routed_first | 3bc55d8 | met |
-| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | routed_first | 3bc55d8 | open (limit) |
-| DRC | clean | 261 NW.b1 | `signoff --only drc` | a304382 | open |
-| LVS, gate simulation | pass | not run | - | - | open |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 9491f5a | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 9491f5a | met |
+| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 9491f5a | met |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 9491f5a | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% | whole sign-off | 9491f5a | met |
+| Mutants, all modules | 26 of 30 | 25 of 30 | whole sign-off | 9491f5a | open |
+| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | 9491f5a | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | 9491f5a | above plan |
+| Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
+| Setup, every mode, slow corner | >= 0 | +0.540 ns (`res_ready` into `res_valid`) | whole sign-off | 9491f5a | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | 9491f5a | met |
+| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | `signoff --only slack` (t2) | 58775c4 | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | 9491f5a | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.146 ns | `make clock-check` | 58775c4 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 58775c4 | met |
+| Hold-cell share | < 8% | 1.76% | `make hold-share` | 58775c4 | met |
+| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 58775c4 | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 58775c4 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 58775c4 | met |
+| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.6 mW) | whole sign-off | 9491f5a | met |
+| Router violations, antennas | 0 | 0, 0 | `make final` | 58775c4 | met |
+| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 9491f5a | open (limit) |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 9491f5a | met |
+| LVS | clean | 24 of 24 items | whole sign-off | 9491f5a | met |
 
-See [runs/](runs/) for the run table and the records behind these figures.
+The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
+from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
 
 ## Building and testing
 
@@ -52,10 +60,11 @@ It runs `signoff` on the lock, the design description, the testbench, coverage a
 the reference model's cases, runs the flow through detailed placement, proves the placed netlist
 equal to the RTL, runs early sign-off on the placed layout in every mode, and holds the placed
 design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
-clean checkout with an empty HOME it passed in about 11 minutes at four threads (commit a66fb48).
+clean checkout with an empty HOME it passed in about 9 minutes at four threads (commit 58775c4).
 
-`make signoff` rebuilds everything from the RTL to the GDS and runs the full sign-off and the
-project's own checks. Other targets: `make synth`, `make place`, `make check`, `make early`.
+`make signoff` rebuilds everything from the RTL to the GDS at eight threads and runs the full
+sign-off and the project's own checks (56 minutes on eight threads); `SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
