@@ -422,4 +422,4 @@ With ``test_mode`` high the scan chains are reached through the pixel and result
      - ``res_data[7:0]``
 
 ``res_data[15:8]`` and ``res_valid`` are low in test mode. The chains are listed with their
-lengths and order in the test-pin map that the flow writes.
+lengths and order in the Test-pin map, which is generated from the routed netlist.

@@ -10,10 +10,9 @@ sized it at about 30,000 standard cells with 16 projection lanes. The first synt
 68,620 cells at 16 lanes, so the lane count was set to 12, the nearest to the plan's size that
 the specification allows (see the synthesis record in runs/).
 
-What the pins and registers show is specified in the interface description (doc/interface.rst).
+What the pins and registers show is specified in the Interface of the edge particle measurer.
 This document is the design: units, memories, clocks, test, floorplan, power and the budgets
-behind them. The review findings and their fixes are in the design review table
-(doc/design_review.rst).
+behind them. The review findings and their fixes are in the Design review table.
 
 Pipeline
 --------

@@ -1,7 +1,7 @@
 Third routed layout: result fence and clock lag
 ===============================================
 
-The second routed layout (routed_second.rst) missed setup by 1.13 ns on ``res_ready`` and had
+The second routed layout (record: Second routed layout) missed setup by 1.13 ns on ``res_ready`` and had
 nine scan-enable pins of the result registers over the slew limit. Two layouts followed, each
 built with ``make final`` at eight threads and timed with ``signoff --only
 slack,electrical,clocks`` (runs t1 and t2 in the build folder).
@@ -50,7 +50,7 @@ only shares it out. In t2 both keep about 0.55 ns, and the outputs' hold at the 
 A trial of the 58775c4 change at four threads in a scratch folder gave the same sign-off figures
 as the build at eight threads (setup +0.54006 ns, hold +0.1017 ns).
 
-The router's own reports of these layouts read setup at -2.8 ns on ``res_ready``; tools/README.rst
-(Router timing views) gives the cause, the extraction of the port nets over the bond pads, and
-sign-off's timing is the one that counts. DRC, LVS and gate simulation come from the whole
-sign-off run on 58775c4's layout (signoff_first.rst).
+The router's own reports of these layouts read setup at -2.8 ns on ``res_ready``; the tool notes
+(section Router timing views) give the cause, the extraction of the port nets over the bond
+pads, and sign-off's timing is the one that counts. DRC, LVS and gate simulation come from the
+whole sign-off run on 58775c4's layout (record: First whole sign-off run).
