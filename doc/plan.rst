@@ -172,6 +172,28 @@ same way.
 released through a two-stage synchronizer in each domain that it clears. In test mode the
 synchronizers are bypassed so that the pin controls the reset.
 
+Clock trees
+~~~~~~~~~~~
+
+The ``pclk`` root buffer stands at the core's west edge beside the ``pclk`` pad. ``rclk`` leaves
+from its output: a feed buffer at the core's centre drives the ``rclk`` take-off buffer beside
+the ``rclk`` pad on the east side. Behind the root, nine delay buffers hold everything else
+1.2 ns back, and the trunk then splits at the core's centre into the register tree and an SRAM
+branch of its own that serves the 26 clock pins of the ten macros. Both are built in clusters of
+at most eight sinks, the kit's fanout limit, the gated trees of the SPI and status clock gates
+first so that the root's tree balances against them. One delay buffer on the branch that comes
+out later sets the SRAM pins ahead of the flip-flops. The leaves of the fenced result registers
+would get a buffer ahead of them if their mean arrival came more than 0.08 ns before the tree's;
+on the layout below it came 0.01 ns after, and none was needed.
+``sclk`` and ``tck`` get trees of their own from their pads; each lockup latch hangs on the clock
+net of the flip-flop before it, whose last bit it holds.
+
+On the layout of commit 58775c4 at the slow corner (the project's clock check): the registers are
+clocked 2.910 to 3.146 ns after the ``pclk`` pin, 2.977 ns on average; the SRAM pins 2.676 to
+2.800 ns, 0.275 ns ahead of the registers on average; the insertion is therefore 3.146 ns and the
+skew 0.470 ns, against 3.5 ns and 0.6 ns. ``rclk`` reaches its pad's input 0.878 ns after the
+``pclk`` pin.
+
 Test
 ----
 
