@@ -47,6 +47,11 @@ positions do not change, since ``rclk`` and the result registers hang on the sam
 only shares it out. In t2 both keep about 0.55 ns, and the outputs' hold at the fast corner has
 0.55 ns as well.
 
+Global routing of the 58775c4 layout left 274 gcell edges above the adjusted capacity (the
+layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above) by 331 tracks in all, every
+one with free tracks below the real capacity, most at the west end of record tiles 4 and 5, where
+the event bus meets the lane strips; detailed routing finished with no violation.
+
 A trial of the 58775c4 change at four threads in a scratch folder gave the same sign-off figures
 as the build at eight threads (setup +0.54006 ns, hold +0.1017 ns).
 
