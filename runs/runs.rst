@@ -88,3 +88,23 @@ is standard-cell area without fill. Each run has a record beside this table.
      - 0 router
      - 1,090,930 um2
      - routed_third.rst
+   * - Whole sign-off run
+     - 9491f5a
+     - sign-off, every check
+     - +0.540 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,930 um2
+     - signoff_first.rst
+   * - Rebuild from a clean checkout
+     - 0868145
+     - RTL to sign-off
+     - +0.540 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,930 um2
+     - rebuild_clean.rst

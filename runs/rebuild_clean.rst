@@ -1,0 +1,33 @@
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` in a fresh clone of commit 0868145, with an empty build folder and a scratch
+HOME, rebuilt everything from the RTL: synthesis, the flow to the finished layout, the GDS with
+seal ring and fill, the project's own checks with their self-tests, and the whole sign-off run
+without ``--record``. It took 81 minutes on eight threads, about 19 of them to the GDS (by the
+files' times).
+
+- The finished layout and its netlist came out byte for byte the same as the build that the
+  first whole sign-off run judged: final.def sha256 af2d6a22f5f3, final.v 435c974bd2ab, the
+  chain map 8f8a5e74955d; the test-pin map check found the committed map up to date. The two
+  GDS files have the same size and differ only in 34 date fields (the library's and the cells'
+  creation and modification times).
+- Synthesis at eight threads gives the same netlist as the one the layouts were built from
+  (sha256 d011b85b6d1a); the trial of commit 58775c4 at four threads gave the same sign-off
+  figures as the build at eight.
+
+Verdict: ``SIGNOFF OPEN`` -- 28 checks passed, now including ``record`` (17 of 17 items: every
+main figure within 2% of ``runs/signoff.csv``); open: mutants and routing, the two listed items.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3659 s
+    PASS  lvs          24 of 24 items passed, 2217 s
+    PASS  gatesim      24 of 24 items passed, 1967 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pem_chip (not signed off): 28 passed; open: mutants, routing; not applicable:
+    frozen, rebuilt, levels, faults
+    figures: bench_line_cycles=1243 bench_bist_cycles=20527 synth_cells=53709
+             die_area_um2=7.1931e+06 core_area_um2=3.8927e+06 cell_area_um2=1.0909e+06
+             wire_length_um=3.9454e+06 power_mw=78.646 period_ns=10 setup_slack_ns=0.54006
+             hold_slack_ns=0.1017

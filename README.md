@@ -17,7 +17,9 @@ among them timing in all five modes at all three corners, electrical, DRC, LVS, 
 simulation of the synthesized and the final netlist, equivalence and coverage. Two items stay
 open, both in `signoff/pending`: the mutant bar (25 of 30 caught, bar 26) and the locked top-layer
 limit, which counts the bond pads' TopMetal2 port pins and so misstates the requirement for a
-padded chip. The RTL is frozen at commit fb163d8. The table gives each target against the latest
+padded chip. A rebuild of everything from a clean checkout of commit 0868145 gave the same layout
+byte for byte and the same verdict, with the recorded figures matched
+([runs/rebuild_clean.rst](runs/rebuild_clean.rst)). The RTL is frozen at commit fb163d8. The table gives each target against the latest
 measurement, the run that made it and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -60,11 +62,12 @@ It runs `signoff` on the lock, the design description, the testbench, coverage a
 the reference model's cases, runs the flow through detailed placement, proves the placed netlist
 equal to the RTL, runs early sign-off on the placed layout in every mode, and holds the placed
 design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
-clean checkout with an empty HOME it passed in about 9 minutes at four threads (commit 58775c4).
+clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4
+and 55cc5f4).
 
 `make signoff` rebuilds everything from the RTL to the GDS at eight threads and runs the full
-sign-off and the project's own checks (56 minutes on eight threads); `SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`.
+sign-off and the project's own checks (81 minutes on eight threads from a clean checkout, 56 when
+the layout is built); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
