@@ -27,6 +27,7 @@ measurement, the run that made it and the commit it ran on.
 | Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 9491f5a | met |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 9491f5a | met |
 | Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 9491f5a | met |
+| Bench run time, all runs | under 40 s | 36.2 s (`rtl_simulation_s`); 50 s with a second job running | whole sign-off; CI | 9491f5a; 55cc5f4 | met, close to the bound |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 9491f5a | met |
 | Line and branch coverage | 90% | 98.96% / 98.08% | whole sign-off | 9491f5a | met |
 | Mutants, all modules | 26 of 30 | 25 of 30 | whole sign-off | 9491f5a | open |
@@ -48,6 +49,23 @@ measurement, the run that made it and the commit it ran on.
 | Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 9491f5a | open (limit) |
 | DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 9491f5a | met |
 | LVS | clean | 24 of 24 items | whole sign-off | 9491f5a | met |
+
+## Hand-off
+
+The layout is `build/pnr/final.gds` (with seal ring and fill), `final.def` and the netlist
+`final.v`, all rebuilt by `make signoff`; sign-off's extracted parasitics for each corner and the
+constraints of each mode as it read them stand under `build/signoff/pem_chip/`. The mode
+constraints are `constraints/pem_MODE.sdc`. Known weaknesses, each measured:
+
+- Hold has +0.102 ns at its worst (a TAP register at the fast corner); setup +0.540 ns
+  (`res_ready`), and the result outputs +0.569 ns.
+- The router's own timing disagrees with sign-off's on the ports (see the tool notes, section
+  Router timing views): it sees `pclk` and `res_ready` about 1.9 ns late, so its reports show
+  a phantom -2.8 ns on `res_ready`, and the pixel inputs carry more hold delay than they need
+  (hold +0.68 ns at the slow corner, +0.82 ns at the fast; setup still +1.43 ns).
+- Global routing used the adjusted capacity beyond its limit on 274 gcell edges (none past the
+  real capacity), at the west end of record tiles 4 and 5.
+- The mutant bar is one short (25 of 30) and the bench's run time is near its bound.
 
 The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
 from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
