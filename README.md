@@ -65,7 +65,10 @@ constraints are `constraints/pem_MODE.sdc`. Known weaknesses, each measured:
   (hold +0.68 ns at the slow corner, +0.82 ns at the fast; setup still +1.43 ns).
 - Global routing used the adjusted capacity beyond its limit on 274 gcell edges (none past the
   real capacity), at the west end of record tiles 4 and 5.
-- The mutant bar is one short (25 of 30) and the bench's run time is near its bound.
+- The mutant bar is one short (25 of 30), and the bench's run time is near its bound: nearly a
+  third of it (29% of the simulated cycles) is one 1,025-line frame that the test of the 1,024-line
+  limit needs, and a trial of running the other checks during frames and blanking saved only 3% of
+  the simulated time, so the bench was left as it is.
 
 The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
 from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
