@@ -6,6 +6,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 LANES ?= 12
 SYNTH_PARAMETERS = LANES=$(LANES)
 FLOW_SDC := constraints/pem_func.sdc
+MODEL_SDC := constraints/pem_model.sdc
+MODE_CONSTRAINTS := $(filter-out $(MODEL_SDC),$(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 RESULTS_DIR ?= build/pnr
 PLACED_DEF = $(RESULTS_DIR)/5_dpl.def
@@ -72,7 +74,8 @@ ci:
 # The project's own checks cover what the sign-off command does not measure: insertion and
 # skew with the SRAM clock pins, the hold-cell share, the scan shift through every chain, the
 # four-state netlist run and the test-pin map. Each runs once on a damaged copy as well.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
+# hand-off views follow, from the same layout, whatever the verdict.
 OWN_CHECKS := clock-check hold-share scan-shift x-check test-pin-map-check
 OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest test-pin-map-selftest
 
@@ -83,6 +86,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi
 
 .PHONY: help synth place lock-design-bench early check check-placed check-floorplan check-selftest check-cases ci signoff

@@ -3,7 +3,7 @@ ROUTE_THREADS ?= 8
 
 # STAGE INPUTS
 # Behind the tree every mode's constraints are read.
-MODE_SDCS = $(wildcard $(dir $(SDC_FILE))*.sdc)
+MODE_SDCS = $(MODE_CONSTRAINTS)
 BACKEND_CTS_INPUTS = flow/cts.tcl $(BACKEND_COMMON) $(MODE_SDCS) $(RESULTS_DIR)/5_dpl.odb
 BACKEND_ROUTE_INPUTS = flow/route.tcl $(BACKEND_COMMON) $(MODE_SDCS) $(RESULTS_DIR)/6_cts.odb
 BACKEND_ECO_INPUTS = flow/eco.tcl $(BACKEND_COMMON) $(MODE_SDCS) $(RESULTS_DIR)/8_drt.odb
@@ -107,3 +107,31 @@ test-pin-map-selftest: $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt
 	@echo "test-pin map self-test: the cut chain fails"
 
 .PHONY: test-pin-map test-pin-map-check test-pin-map-selftest
+
+# HAND-OFF VIEWS
+# GDS, DEF, abstract LEF, netlist, the mode constraints, and for each corner sign-off's SPEF
+# and a Liberty timing model written from it. The models therefore follow the sign-off run.
+HANDOFF_DIR ?= build/handoff
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/constraints
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "handoff: $$spef is missing, so sign-off must run first"; exit 1; }; \
+	  HANDOFF_CORNER=$${corner%%_*} HANDOFF_NAME=$$corner HANDOFF_SPEF=$$spef HANDOFF_SDC=$(MODEL_SDC) \
+	    HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_NAME=$(TOP) \
+	    $(PNR) -log $(HANDOFF_DIR)/$(TOP)_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	  test -s $(HANDOFF_DIR)/$(TOP)_$$corner.lib || { echo "handoff: no model for $$corner"; exit 1; }; \
+	  cp $$spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	done
+	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(RESULTS_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(RESULTS_DIR)/final.lef $(HANDOFF_DIR)/$(TOP).lef
+	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	@ls $(HANDOFF_DIR)
+
+.PHONY: handoff

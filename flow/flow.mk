@@ -1,7 +1,7 @@
 include flow/config.mk
 
 FLOW_COMMON = flow/config.mk flow/settings.tcl flow/load.tcl
-FLOW_CONSTRAINTS = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
+FLOW_CONSTRAINTS = $(SDC_FILE) $(filter-out $(SDC_FILE),$(MODE_CONSTRAINTS))
 
 # STAGE INPUTS
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FLOW_CONSTRAINTS)

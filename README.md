@@ -52,10 +52,11 @@ measurement, the run that made it and the commit it ran on.
 
 ## Hand-off
 
-The layout is `build/pnr/final.gds` (with seal ring and fill), `final.def` and the netlist
-`final.v`, all rebuilt by `make signoff`; sign-off's extracted parasitics for each corner and the
-constraints of each mode as it read them stand under `build/signoff/pem_chip/`. The mode
-constraints are `constraints/pem_MODE.sdc`. Known weaknesses, each measured:
+`make signoff` ends by writing the hand-off views into `build/handoff/`: the GDS with seal ring
+and fill, the DEF, an abstract LEF, the netlist, the constraints of every mode, and for each of
+the three corners sign-off's SPEF and a Liberty timing model written from it. `make handoff`
+writes them again once sign-off has run. The [integration notes](doc/integration.rst) describe
+the views, the pads and the board budgets. Known weaknesses, each measured:
 
 - Hold has +0.102 ns at its worst (a TAP register at the fast corner); setup +0.540 ns
   (`res_ready`), and the result outputs +0.569 ns.
