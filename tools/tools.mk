@@ -49,7 +49,7 @@ FORCE:
 
 # SYNTHESIS
 SYNTH_OUT_DIR := build/synth
-SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(MODE_CONSTRAINTS)
 export SYNTH_OUT_DIR
 
 $(SYNTH_OUT_DIR)/$(TOP).v: $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_PARAMETERS))
