@@ -46,6 +46,7 @@ measurement, the run that made it and the commit it ran on.
 | Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 58775c4 | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.6 mW) | whole sign-off | 9491f5a | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | 58775c4 | met |
+| Antennas in the GDS, no diode credit | no marker | 0 markers | kit deck without diode credit, outside make ([record](runs/antenna_strict.rst)) | 19939b5 | met |
 | Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 9491f5a | open (limit) |
 | DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 9491f5a | met |
 | LVS | clean | 24 of 24 items | whole sign-off | 9491f5a | met |
