@@ -72,3 +72,20 @@ Adding the model constraints to ``constraints/`` made every stage's inputs look 
 the two runs rebuilt the flow and the GDS (12 minutes 43 s, nearly all of it the GDS merge and fill).
 The model constraints are now left out of the stages' inputs. Nothing was run on the views
 themselves beyond the annotation check and the comparison above.
+
+Whole sign-off with the hand-off step
+-------------------------------------
+
+``make signoff`` on commit ab2ce37, with every stage up to date, took 50 minutes 49 s on eight
+threads and wrote the views after the sign-off run. The models came out byte for byte equal to
+those of the run above. The verdict is unchanged, now with the recorded figures compared::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pem_chip (not signed off): 28 passed; open: mutants, routing; not applicable:
+    frozen, rebuilt, levels, faults
+
+Own checks in the same run: clock insertion 3.146 ns and skew 0.470 ns, hold cells 1.76% of the
+cell area, scan shift through all 8 chains, the four-state run known at all 22,850 samples, the
+test-pin map up to date, and each self-test failing on its damaged input. The bench took 31.0 s
+(``rtl_simulation_s``). CI passed on commit dae61b7 from a clean clone with an empty HOME in
+9 minutes.

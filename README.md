@@ -11,45 +11,47 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 
 ![Placed layout](runs/layout.png)
 
-The design is **not signed off**. The first whole sign-off run (`make signoff`, commit 9491f5a,
-record [runs/signoff_first.rst](runs/signoff_first.rst)) ends `SIGNOFF OPEN`: 27 checks pass,
+The design is **not signed off**. The latest whole sign-off run (`make signoff` on commit
+ab2ce37, [runs/handoff_views.rst](runs/handoff_views.rst)) ends `SIGNOFF OPEN`: 28 checks pass,
 among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
-simulation of the synthesized and the final netlist, equivalence and coverage. Two items stay
+simulation of the synthesized and the final netlist, equivalence, coverage, and every recorded
+figure against `runs/signoff.csv`. Two items stay
 open, both in `signoff/pending`: the mutant bar (25 of 30 caught, bar 26) and the locked top-layer
 limit, which counts the bond pads' TopMetal2 port pins and so misstates the requirement for a
-padded chip. A rebuild of everything from a clean checkout of commit 0868145 gave the same layout
-byte for byte and the same verdict, with the recorded figures matched
-([runs/rebuild_clean.rst](runs/rebuild_clean.rst)). The RTL is frozen at commit fb163d8. The table gives each target against the latest
+padded chip. The first whole run ([runs/signoff_first.rst](runs/signoff_first.rst), commit
+9491f5a) and a rebuild of everything from a clean checkout of commit 0868145
+([runs/rebuild_clean.rst](runs/rebuild_clean.rst)) gave the same layout byte for byte and the same
+verdict. The RTL is frozen at commit fb163d8. The table gives each target against the latest
 measurement, the run that made it and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 9491f5a | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 9491f5a | met |
-| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 9491f5a | met |
-| Bench run time, all runs | under 40 s | 36.2 s (`rtl_simulation_s`); 50 s with a second job running | whole sign-off; CI | 9491f5a; 55cc5f4 | met, close to the bound |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 9491f5a | met |
-| Line and branch coverage | 90% | 98.96% / 98.08% | whole sign-off | 9491f5a | met |
-| Mutants, all modules | 26 of 30 | 25 of 30 | whole sign-off | 9491f5a | open |
-| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | 9491f5a | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | 9491f5a | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | ab2ce37 | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | ab2ce37 | met |
+| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | ab2ce37 | met |
+| Bench run time, all runs | under 40 s | 31.0 s (`rtl_simulation_s`); 50 s with a second job running | whole sign-off; CI | ab2ce37; 55cc5f4 | met, close to the bound |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | ab2ce37 | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% | whole sign-off | ab2ce37 | met |
+| Mutants, all modules | 26 of 30 | 25 of 30 | whole sign-off | ab2ce37 | open |
+| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | ab2ce37 | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | ab2ce37 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.540 ns (`res_ready` into `res_valid`) | whole sign-off | 9491f5a | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | 9491f5a | met |
-| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | `signoff --only slack` (t2) | 58775c4 | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | 9491f5a | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.146 ns | `make clock-check` | 58775c4 | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 58775c4 | met |
-| Hold-cell share | < 8% | 1.76% | `make hold-share` | 58775c4 | met |
-| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 58775c4 | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 58775c4 | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 58775c4 | met |
-| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.6 mW) | whole sign-off | 9491f5a | met |
-| Router violations, antennas | 0 | 0, 0 | `make final` | 58775c4 | met |
+| Setup, every mode, slow corner | >= 0 | +0.540 ns (`res_ready` into `res_valid`) | whole sign-off | ab2ce37 | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | ab2ce37 | met |
+| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | ab2ce37 | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | ab2ce37 | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.146 ns | `make clock-check` | ab2ce37 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | ab2ce37 | met |
+| Hold-cell share | < 8% | 1.76% | `make hold-share` | ab2ce37 | met |
+| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | ab2ce37 | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | ab2ce37 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | ab2ce37 | met |
+| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.6 mW) | whole sign-off | ab2ce37 | met |
+| Router violations, antennas | 0 | 0, 0 | `make final` | ab2ce37 | met |
 | Antennas in the GDS, no diode credit | no marker | 0 markers | kit deck without diode credit, outside make ([record](runs/antenna_strict.rst)) | 19939b5 | met |
-| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 9491f5a | open (limit) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 9491f5a | met |
-| LVS | clean | 24 of 24 items | whole sign-off | 9491f5a | met |
+| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | ab2ce37 | open (limit) |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | ab2ce37 | met |
+| LVS | clean | 24 of 24 items | whole sign-off | ab2ce37 | met |
 
 ## Hand-off
 
@@ -85,12 +87,14 @@ It runs `signoff` on the lock, the design description, the testbench, coverage a
 the reference model's cases, runs the flow through detailed placement, proves the placed netlist
 equal to the RTL, runs early sign-off on the placed layout in every mode, and holds the placed
 design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
-clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4
-and 55cc5f4).
+clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4,
+55cc5f4 and dae61b7).
 
-`make signoff` rebuilds everything from the RTL to the GDS at eight threads and runs the full
-sign-off and the project's own checks (81 minutes on eight threads from a clean checkout, 56 when
-the layout is built); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`.
+`make signoff` rebuilds everything from the RTL to the GDS at eight threads, runs the full
+sign-off and the project's own checks, and writes the hand-off views (81 minutes on eight threads
+from a clean checkout, 51 to 56 when the layout is built); `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`,
+`make handoff`.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
