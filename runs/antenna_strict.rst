@@ -28,5 +28,11 @@ Why it is clean
 
 The three SRAM LEFs carry antenna values on their pins, so the flow's antenna repair and
 sign-off's check already see the gates and diffusion inside the macros. The pad cells' LEF has
-none, and the probe finds no violation on the nets to the pads either. The probe is not part of ``make signoff``;
+none, and sign-off says so in its antenna check::
+
+    note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad_70x70,
+    sg13g2_IOPadOut16mA
+
+The probe reads the output pads' gates from their layout in the GDS, and it finds no violation on
+the 20 nets into the output pads either. The probe is not part of ``make signoff``;
 it would have to run again after a layout change.
