@@ -104,13 +104,13 @@ platform in `$FLOW_HOME`. Python 3 with NumPy runs the reference model.
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification and plan, interface description, design review table |
+| `doc/` | Specification and plan, interface description, integration notes, design review table, test-pin map |
 | `rtl/` | Verilog, one module per file |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Generated test cases; `tests/unit/` holds unit benches |
 | `tb/` | Top-level testbench |
-| `constraints/` | SDC for the modes func, shift, capture, mbist and tap |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing scripts |
+| `constraints/` | SDC for the modes func, shift, capture, mbist and tap, and for the hand-off timing model |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
