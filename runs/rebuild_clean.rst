@@ -31,3 +31,25 @@ main figure within 2% of ``runs/signoff.csv``); open: mutants and routing, the t
              die_area_um2=7.1931e+06 core_area_um2=3.8927e+06 cell_area_um2=1.0909e+06
              wire_length_um=3.9454e+06 power_mw=78.646 period_ns=10 setup_slack_ns=0.54006
              hold_slack_ns=0.1017
+
+Second rebuild, with the hand-off step
+--------------------------------------
+
+``make signoff`` in a fresh clone of commit 76e47b1 (the hand-off rule in place), under
+``/var/cache`` with an empty build folder and a scratch HOME, took 68 minutes on eight threads.
+The finished DEF is the same as the one the commit's whole sign-off run judged, apart from its
+date line, and the three Liberty models are byte for byte those of that run. The own checks and
+their self-tests gave the same figures (insertion 3.146 ns, skew 0.470 ns, hold cells 1.76%, 8
+chains, 22,850 samples, test-pin map up to date).
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  drc          3 of 3 items passed, 3266 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pem_chip (not signed off): 27 passed; open: mutants, routing; not applicable:
+    lock, frozen, rebuilt, levels, faults
+
+The lock item is not applicable in a clone outside the project's working area, because the
+command finds no locked limits beside it to compare the copy in ``signoff/`` against. It passed
+in the whole run on ab2ce37 in the working checkout.

@@ -118,3 +118,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,930 um2
      - handoff_views.rst
+   * - Second rebuild from a clean checkout
+     - 76e47b1
+     - RTL to sign-off and hand-off
+     - +0.540 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,930 um2
+     - rebuild_clean.rst
