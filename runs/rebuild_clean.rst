@@ -44,12 +44,11 @@ chains, 22,850 samples, test-pin map up to date).
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  drc          3 of 3 items passed, 3266 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF OPEN pem_chip (not signed off): 27 passed; open: mutants, routing; not applicable:
     lock, frozen, rebuilt, levels, faults
 
-The lock item is not applicable in a clone outside the project's working area, because the
-command finds no locked limits beside it to compare the copy in ``signoff/`` against. It passed
-in the whole run on ab2ce37 in the working checkout.
+The lock item is not applicable in such a clone, because the command finds no locked original
+there to compare the limits in ``signoff/`` against. It passed in the whole run on ab2ce37 in the
+project's own checkout.
