@@ -52,3 +52,42 @@ x-check-selftest: $(CHECK_NETLIST)
 	@echo "x-check self-test: the netlist without resets fails"
 
 .PHONY: scan-shift scan-shift-selftest x-check x-check-selftest
+
+# MEMORY SELF-TEST FAULTS
+# One read data bit of each memory in a set is held, and the run must flag exactly that set.
+# The self-test ties row buffer 1's fail flag input low and must see the run fail. CI runs the
+# same bench on the RTL, whose self-test inverts that flag's clear condition.
+BIST_FAULT_TB := scripts/bist_fault/bist_fault_tb.sv
+BIST_FAULT_RTL_DIR := build/bist_fault
+BIST_FAULT_RTL_DAMAGED := $(patsubst rtl/pem_bist_collar.v,$(BIST_FAULT_RTL_DIR)/pem_bist_collar.v,$(RTL_FILES))
+
+bist-fault: $(CHECK_NETLIST)
+	$(NETLIST_SIM) -DNETLIST --top bist_fault_tb $(BIST_FAULT_TB) $(CHECK_NETLIST) $(NETLIST_MODELS) \
+	  > $(REPORTS_DIR)/bist_fault.log 2>&1 || { tail -20 $(REPORTS_DIR)/bist_fault.log; exit 1; }
+	@grep -E "^run " $(REPORTS_DIR)/bist_fault.log
+	@grep "BIST FAULT PASS" $(REPORTS_DIR)/bist_fault.log
+
+bist-fault-selftest: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_SCRATCH)
+	python3 scripts/bist_fault/damage.py netlist $(CHECK_NETLIST) $(CHECK_SCRATCH)/damaged_flag.v
+	! $(NETLIST_SIM) -DNETLIST --top bist_fault_tb $(BIST_FAULT_TB) $(CHECK_SCRATCH)/damaged_flag.v \
+	  $(NETLIST_MODELS) > $(CHECK_SCRATCH)/damaged_flag.log 2>&1
+	grep -q "BIST FAULT FAIL" $(CHECK_SCRATCH)/damaged_flag.log
+	@echo "BIST fault self-test: the netlist with a damaged fail flag fails"
+
+bist-fault-rtl:
+	@mkdir -p $(BIST_FAULT_RTL_DIR)
+	$(NETLIST_SIM) --top bist_fault_tb $(BIST_FAULT_TB) $(RTL_FILES) $(NETLIST_MODELS) \
+	  > $(BIST_FAULT_RTL_DIR)/rtl.log 2>&1 || { tail -20 $(BIST_FAULT_RTL_DIR)/rtl.log; exit 1; }
+	@grep -E "^run " $(BIST_FAULT_RTL_DIR)/rtl.log
+	@grep "BIST FAULT PASS" $(BIST_FAULT_RTL_DIR)/rtl.log
+
+bist-fault-rtl-selftest:
+	@mkdir -p $(BIST_FAULT_RTL_DIR)
+	python3 scripts/bist_fault/damage.py rtl rtl/pem_bist_collar.v $(BIST_FAULT_RTL_DIR)/pem_bist_collar.v
+	! $(NETLIST_SIM) --top bist_fault_tb $(BIST_FAULT_TB) $(BIST_FAULT_RTL_DAMAGED) $(NETLIST_MODELS) \
+	  > $(BIST_FAULT_RTL_DIR)/damaged.log 2>&1
+	grep -q "BIST FAULT FAIL" $(BIST_FAULT_RTL_DIR)/damaged.log
+	@echo "BIST fault self-test: the RTL with a fail flag that does not hold fails"
+
+.PHONY: bist-fault bist-fault-selftest bist-fault-rtl bist-fault-rtl-selftest
