@@ -59,7 +59,8 @@ check-cases:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CI_STEPS := lock-design-bench check-cases place check check-selftest equiv-placed early
+CI_STEPS := lock-design-bench check-cases bist-fault-rtl bist-fault-rtl-selftest place check check-selftest \
+  equiv-placed early
 
 ci:
 	@failed=""; \
@@ -73,11 +74,13 @@ ci:
 # FULL RUN
 # The project's own checks cover what the sign-off command does not measure: insertion and
 # skew with the SRAM clock pins, the hold-cell share, the scan shift through every chain, the
-# four-state netlist run and the test-pin map. Each runs once on a damaged copy as well.
+# four-state netlist run, the test-pin map and the self-test's fault detection. Each runs once
+# on a damaged copy as well.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
 # hand-off views follow, from the same layout, whatever the verdict.
-OWN_CHECKS := clock-check hold-share scan-shift x-check test-pin-map-check
-OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest test-pin-map-selftest
+OWN_CHECKS := clock-check hold-share scan-shift x-check test-pin-map-check bist-fault
+OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest test-pin-map-selftest \
+  bist-fault-selftest
 
 signoff:
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) final

@@ -242,7 +242,8 @@ macros are timed in every mode.
   enable on their test input.
 - Memory self-test: one March C- sequencer broadcasts a narrow command to a collar at each macro.
   The collar drives the macro's test port, compares the read data and keeps a sticky fail bit. All
-  macros run in parallel, port A and then port B of the two-port ones.
+  macros run in parallel, port A and then port B of the two-port ones. A fault run holds one read
+  data bit in a set of memories and checks that exactly their fail bits are set after the run.
 
 Floorplan
 ---------

@@ -128,3 +128,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,930 um2
      - rebuild_clean.rst
+   * - Self-test with injected faults
+     - ab2ce37 layout, bench at b4600d6
+     - final netlist simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bist_fault.rst

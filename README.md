@@ -46,6 +46,7 @@ measurement, the run that made it and the commit it ran on.
 | Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | ab2ce37 | met |
 | Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | ab2ce37 | met |
 | Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | ab2ce37 | met |
+| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | ab2ce37 layout, b4600d6 | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.6 mW) | whole sign-off | ab2ce37 | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | ab2ce37 | met |
 | Antennas in the GDS, no diode credit | no marker | 0 markers | kit deck without diode credit, outside make ([record](runs/antenna_strict.rst)) | 19939b5 | met |
@@ -69,10 +70,14 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   (hold +0.68 ns at the slow corner, +0.82 ns at the fast; setup still +1.43 ns).
 - Global routing used the adjusted capacity beyond its limit on 274 gcell edges (none past the
   real capacity), at the west end of record tiles 4 and 5.
-- The mutant bar is one short (25 of 30), and the bench's run time is near its bound: nearly a
-  third of it (29% of the simulated cycles) is one 1,025-line frame that the test of the 1,024-line
-  limit needs, and a trial of running the other checks during frames and blanking saved only 3% of
-  the simulated time, so the bench was left as it is.
+- The mutant bar is one short (25 of 30). Survivor 1, a fail flag that does not hold, is caught
+  by the project's fault run, which holds read bits inside the memories. The bench that sign-off
+  runs may not reach inside the design, so it cannot inject the fault, and sign-off does not
+  count that run.
+- The bench's run time is near its bound. Nearly a third of it (29% of the simulated cycles) is
+  one 1,025-line frame that the test of the 1,024-line limit needs, and a trial of running the
+  other checks during frames and blanking saved only 3% of the simulated time, so the bench was
+  left as it is.
 
 The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
 from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
@@ -84,7 +89,8 @@ The test command is
     make ci
 
 It runs `signoff` on the lock, the design description, the testbench, coverage and mutants, checks
-the reference model's cases, runs the flow through detailed placement, proves the placed netlist
+the reference model's cases, runs the memory self-test with injected faults on the RTL, runs the
+flow through detailed placement, proves the placed netlist
 equal to the RTL, runs early sign-off on the placed layout in every mode, and holds the placed
 design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
 clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4,
