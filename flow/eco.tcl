@@ -9,7 +9,12 @@ set route_options [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_la
 
 # SETUP
 # Slew and load are repaired in the earlier stages only.
-repair_routed_setup 3 $route_options
+extract_for_timing
+set setup_slack [tcl::mathfunc::min {*}[lmap scene $timing_scenes {worst_slack -max -scene [lindex $scene 2]}]]
+puts [format "SETUP worst slack %.3f ns on extracted wires" $setup_slack]
+if {$setup_slack < 0} {
+  repair_routed_setup 3 $route_options
+}
 
 # HOLD
 # Hold is repaired apart from setup so that its cells are marked. The round routes only the
