@@ -188,11 +188,13 @@ on the layout below it came 0.01 ns after, and none was needed.
 ``sclk`` and ``tck`` get trees of their own from their pads; each lockup latch hangs on the clock
 net of the flip-flop before it, whose last bit it holds.
 
-On the layout of commit 58775c4 at the slow corner (the project's clock check): the registers are
-clocked 2.910 to 3.146 ns after the ``pclk`` pin, 2.977 ns on average; the SRAM pins 2.676 to
-2.800 ns, 0.275 ns ahead of the registers on average; the insertion is therefore 3.146 ns and the
-skew 0.470 ns, against 3.5 ns and 0.6 ns. ``rclk`` reaches its pad's input 0.878 ns after the
-``pclk`` pin.
+On the layout of commit f31f055 at the slow corner (the project's clock check): the registers are
+clocked 2.880 to 3.115 ns after the ``pclk`` pin, 2.946 ns on average; the SRAM pins 2.645 to
+2.769 ns, 0.275 ns ahead of the registers on average; the insertion is therefore 3.115 ns and the
+skew 0.470 ns, against 3.5 ns and 0.6 ns. ``rclk`` reaches its pad's input 0.848 ns after the
+``pclk`` pin. On the layouts from commit 58775c4 to ab2ce37 the check read 3.146 ns. The tree
+stage has not changed since, and the check now reads the port net as sign-off does, which gives
+the pad a sharper input edge.
 
 Test
 ----

@@ -138,3 +138,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - -
      - -
      - bist_fault.rst
+   * - Port nets lumped in the router's timing, whole sign-off
+     - f31f055
+     - tree to sign-off and hand-off
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,790 um2
+     - port_nets.rst

@@ -12,10 +12,10 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The latest whole sign-off run (`make signoff` on commit
-ab2ce37, [runs/handoff_views.rst](runs/handoff_views.rst)) ends `SIGNOFF OPEN`: 28 checks pass,
+f31f055, [runs/port_nets.rst](runs/port_nets.rst)) ends `SIGNOFF OPEN`: 27 checks pass,
 among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
-simulation of the synthesized and the final netlist, equivalence, coverage, and every recorded
-figure against `runs/signoff.csv`. Two items stay
+simulation of the synthesized and the final netlist, equivalence and coverage. That run renewed
+`runs/signoff.csv`, so its record check had nothing to compare. Two items stay
 open, both in `signoff/pending`: the mutant bar (25 of 30 caught, bar 26) and the locked top-layer
 limit, which counts the bond pads' TopMetal2 port pins and so misstates the requirement for a
 padded chip. The first whole run ([runs/signoff_first.rst](runs/signoff_first.rst), commit
@@ -26,33 +26,33 @@ measurement, the run that made it and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | ab2ce37 | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | ab2ce37 | met |
-| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | ab2ce37 | met |
-| Bench run time, all runs | under 40 s | 31.0 s (`rtl_simulation_s`); 50 s with a second job running | whole sign-off; CI | ab2ce37; 55cc5f4 | met, close to the bound |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | ab2ce37 | met |
-| Line and branch coverage | 90% | 98.96% / 98.08% | whole sign-off | ab2ce37 | met |
-| Mutants, all modules | 26 of 30 | 25 of 30 | whole sign-off | ab2ce37 | open |
-| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | ab2ce37 | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | ab2ce37 | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | f31f055 | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | f31f055 | met |
+| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | f31f055 | met |
+| Bench run time, all runs | under 40 s | 34.3 s (`rtl_simulation_s`, beside the other checks); 50 s with a second job running | whole sign-off; CI | f31f055; 55cc5f4 | met, close to the bound |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | f31f055 | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% | whole sign-off | f31f055 | met |
+| Mutants, all modules | 26 of 30 | 25 of 30 | whole sign-off | f31f055 | open |
+| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | f31f055 | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | f31f055 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.540 ns (`res_ready` into `res_valid`) | whole sign-off | ab2ce37 | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | ab2ce37 | met |
-| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | ab2ce37 | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | ab2ce37 | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.146 ns | `make clock-check` | ab2ce37 | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | ab2ce37 | met |
-| Hold-cell share | < 8% | 1.76% | `make hold-share` | ab2ce37 | met |
-| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | ab2ce37 | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | ab2ce37 | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | ab2ce37 | met |
-| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | ab2ce37 layout, b4600d6 | met |
-| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.6 mW) | whole sign-off | ab2ce37 | met |
-| Router violations, antennas | 0 | 0, 0 | `make final` | ab2ce37 | met |
+| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | whole sign-off | f31f055 | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | f31f055 | met |
+| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | f31f055 | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | f31f055 | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | f31f055 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | f31f055 | met |
+| Hold-cell share | < 8% | 1.75% | `make hold-share` | f31f055 | met |
+| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | f31f055 | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | f31f055 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | f31f055 | met |
+| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | f31f055 | met |
+| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | f31f055 | met |
+| Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
 | Antennas in the GDS, no diode credit | no marker | 0 markers | kit deck without diode credit, outside make ([record](runs/antenna_strict.rst)) | 19939b5 | met |
-| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | ab2ce37 | open (limit) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | ab2ce37 | met |
-| LVS | clean | 24 of 24 items | whole sign-off | ab2ce37 | met |
+| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | f31f055 | open (limit) |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | f31f055 | met |
+| LVS | clean | 24 of 24 items | whole sign-off | f31f055 | met |
 
 ## Hand-off
 
@@ -62,12 +62,15 @@ the three corners sign-off's SPEF and a Liberty timing model written from it. `m
 writes them again once sign-off has run. The [integration notes](doc/integration.rst) describe
 the views, the pads and the board budgets. Known weaknesses, each measured:
 
-- Hold has +0.102 ns at its worst (a TAP register at the fast corner); setup +0.540 ns
-  (`res_ready`), and the result outputs +0.569 ns.
-- The router's own timing disagrees with sign-off's on the ports (see the tool notes, section
-  Router timing views): it sees `pclk` and `res_ready` about 1.9 ns late, so its reports show
-  a phantom -2.8 ns on `res_ready`, and the pixel inputs carry more hold delay than they need
-  (hold +0.68 ns at the slow corner, +0.82 ns at the fast; setup still +1.43 ns).
+- Hold has +0.102 ns at its worst (a TAP register at the fast corner); setup +0.440 ns
+  (`pix_data[5]`), and the result outputs +0.569 ns.
+- The pixel inputs carry more hold delay than their window needs. The tree stage's hold repair
+  gives them long delay chains, and `pix_data[5]` is left with +0.44 ns of setup at the slow
+  corner and 1.9 ns of hold slack at the fast one in the functional mode. Up to commit ab2ce37
+  a routed setup round, which chased a miss that only the router's extraction of the port nets
+  showed, had shortened some of those chains (setup +0.54 ns then). The flow now lumps those
+  nets, its reports agree with sign-off, and that round no longer runs
+  ([record](runs/port_nets.rst))..
 - Global routing used the adjusted capacity beyond its limit on 274 gcell edges (none past the
   real capacity), at the west end of record tiles 4 and 5.
 - The mutant bar is one short (25 of 30). Survivor 1, a fail flag that does not hold, is caught
