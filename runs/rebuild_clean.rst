@@ -52,3 +52,23 @@ chains, 22,850 samples, test-pin map up to date).
 The lock item is not applicable in such a clone, because the command finds no locked original
 there to compare the limits in ``signoff/`` against. It passed in the whole run on ab2ce37 in the
 project's own checkout.
+
+Third rebuild, with the port nets lumped
+----------------------------------------
+
+``make signoff`` in a fresh clone of commit db64501 under ``/var/cache``, with an empty build
+folder, took 70 minutes on eight threads. The finished DEF is the same as that of the whole run
+on f31f055 apart from its date line. Of the GDS, 3,648 bytes differ, and the first of them lie in
+the date fields of the library and cell headers; the geometry was not compared apart. The three
+Liberty models are byte for byte those of that run. The own checks gave the same figures
+(insertion 3.115 ns, skew 0.470 ns, hold cells 1.75%, 8 chains, 22,850 samples, test-pin map
+up to date, the self-test fault run passing), and every self-test failed its damaged input.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3251 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pem_chip (not signed off): 27 passed; open: mutants, routing; not applicable:
+    lock, frozen, rebuilt, levels, faults
+
+The record check held every figure to ``runs/signoff.csv`` as the run on f31f055 renewed it.

@@ -148,3 +148,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,790 um2
      - port_nets.rst
+   * - Third rebuild from a clean checkout
+     - db64501
+     - RTL to sign-off and hand-off
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,790 um2
+     - rebuild_clean.rst

@@ -21,8 +21,10 @@ limit, which counts the bond pads' TopMetal2 port pins and so misstates the requ
 padded chip. The first whole run ([runs/signoff_first.rst](runs/signoff_first.rst), commit
 9491f5a) and a rebuild of everything from a clean checkout of commit 0868145
 ([runs/rebuild_clean.rst](runs/rebuild_clean.rst)) gave the same layout byte for byte and the same
-verdict. The RTL is frozen at commit fb163d8. The table gives each target against the latest
-measurement, the run that made it and the commit it ran on.
+verdict, and a third rebuild from a clean checkout of commit db64501 gave the DEF of f31f055
+with every recorded figure within its bound (record 17 of 17). The RTL is frozen at commit
+fb163d8. The table gives each target against the latest measurement, the run that made it and
+the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
