@@ -44,7 +44,7 @@ Pixel inputs, setup / hold        +1.436 / +0.610 ns              +0.441 / +0.55
 
 The sign-off figures of ab2ce37 come from its whole run, those of f31f055 from the whole run
 below (``signoff --only slack,electrical`` had given the same before it). The pixel input
-figures come from a laypnr session with sign-off's SPEF and the mode constraints, worst over
+figures come from a session of the router's timer with sign-off's SPEF and the mode constraints, worst over
 the pixel ports (setup at the slow corner in func, hold at the fast corner in shift).
 
 The setup margin fell by 0.1 ns, and the worst path is now a pixel input. The kept round had
