@@ -61,6 +61,16 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# FAULT BENCH
+# The memory self-test with a read bit held inside six memories at a time: the only way to show
+# that a miscompare sets its own fail flag and that the flag holds to the end of the run. It
+# binds a probe into the memory models, which the design's bench may not do, so it stands as a
+# second bench; it counts for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["scripts/bist_fault/bist_fault_tb.sv"]
+plusargs = ["+test=bist_fault"]
+
 # SCAN
 [[allow]]
 what = "latch"

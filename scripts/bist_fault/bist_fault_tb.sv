@@ -117,83 +117,25 @@ module bist_fault_tb;
   // and at 1 in the odd set, on both ports of a two-port memory. The March
   // reads every cell as 0 and as 1, and its last element reads 0 everywhere,
   // so only a fail flag that holds until the end of the run reports the fault.
-`ifdef NETLIST
-  task automatic inject_even();
-    force dut.\u_core.u_front.u_rowbuf0.u_macro .A_DOUT[5] = 1'b0;
-    force dut.\u_core.u_front.u_rowbuf0.u_macro .B_DOUT[5] = 1'b0;
-    force dut.\u_core.u_linker.u_parent.u_macro .A_DOUT[9] = 1'b0;
-    force dut.\u_core.u_linker.u_parent.u_macro .B_DOUT[9] = 1'b0;
-    force dut.\u_core.u_records.u_tile[1].u_ram.u_macro .A_DOUT[17] = 1'b0;
-    force dut.\u_core.u_records.u_tile[3].u_ram.u_macro .A_DOUT[40] = 1'b0;
-    force dut.\u_core.u_records.u_tile[5].u_ram.u_macro .A_DOUT[63] = 1'b0;
-  endtask
+  // The probes bound into the memory models below apply the set that
+  // fault_set names (0 none, 1 even, 2 odd); they find their memory by its
+  // instance path, which holds the same names in the RTL and in a netlist.
+  int fault_set = 0;
 
-  task automatic clear_even();
-    release dut.\u_core.u_front.u_rowbuf0.u_macro .A_DOUT[5];
-    release dut.\u_core.u_front.u_rowbuf0.u_macro .B_DOUT[5];
-    release dut.\u_core.u_linker.u_parent.u_macro .A_DOUT[9];
-    release dut.\u_core.u_linker.u_parent.u_macro .B_DOUT[9];
-    release dut.\u_core.u_records.u_tile[1].u_ram.u_macro .A_DOUT[17];
-    release dut.\u_core.u_records.u_tile[3].u_ram.u_macro .A_DOUT[40];
-    release dut.\u_core.u_records.u_tile[5].u_ram.u_macro .A_DOUT[63];
+  task automatic inject_even();
+    fault_set = 1;
+    #1;
   endtask
 
   task automatic inject_odd();
-    force dut.\u_core.u_front.u_rowbuf1.u_macro .A_DOUT[30] = 1'b1;
-    force dut.\u_core.u_front.u_rowbuf1.u_macro .B_DOUT[30] = 1'b1;
-    force dut.\u_core.u_records.u_tile[0].u_ram.u_macro .A_DOUT[0] = 1'b1;
-    force dut.\u_core.u_records.u_tile[2].u_ram.u_macro .A_DOUT[33] = 1'b1;
-    force dut.\u_core.u_records.u_tile[4].u_ram.u_macro .A_DOUT[50] = 1'b1;
-    force dut.\u_core.u_records.u_desc.u_ram.u_macro .A_DOUT[12] = 1'b1;
+    fault_set = 2;
+    #1;
   endtask
 
-  task automatic clear_odd();
-    release dut.\u_core.u_front.u_rowbuf1.u_macro .A_DOUT[30];
-    release dut.\u_core.u_front.u_rowbuf1.u_macro .B_DOUT[30];
-    release dut.\u_core.u_records.u_tile[0].u_ram.u_macro .A_DOUT[0];
-    release dut.\u_core.u_records.u_tile[2].u_ram.u_macro .A_DOUT[33];
-    release dut.\u_core.u_records.u_tile[4].u_ram.u_macro .A_DOUT[50];
-    release dut.\u_core.u_records.u_desc.u_ram.u_macro .A_DOUT[12];
+  task automatic clear_faults();
+    fault_set = 0;
+    #1;
   endtask
-`else
-  task automatic inject_even();
-    force dut.u_core.u_front.u_rowbuf0.u_macro.A_DOUT[5] = 1'b0;
-    force dut.u_core.u_front.u_rowbuf0.u_macro.B_DOUT[5] = 1'b0;
-    force dut.u_core.u_linker.u_parent.u_macro.A_DOUT[9] = 1'b0;
-    force dut.u_core.u_linker.u_parent.u_macro.B_DOUT[9] = 1'b0;
-    force dut.u_core.u_records.u_tile[1].u_ram.u_macro.A_DOUT[17] = 1'b0;
-    force dut.u_core.u_records.u_tile[3].u_ram.u_macro.A_DOUT[40] = 1'b0;
-    force dut.u_core.u_records.u_tile[5].u_ram.u_macro.A_DOUT[63] = 1'b0;
-  endtask
-
-  task automatic clear_even();
-    release dut.u_core.u_front.u_rowbuf0.u_macro.A_DOUT[5];
-    release dut.u_core.u_front.u_rowbuf0.u_macro.B_DOUT[5];
-    release dut.u_core.u_linker.u_parent.u_macro.A_DOUT[9];
-    release dut.u_core.u_linker.u_parent.u_macro.B_DOUT[9];
-    release dut.u_core.u_records.u_tile[1].u_ram.u_macro.A_DOUT[17];
-    release dut.u_core.u_records.u_tile[3].u_ram.u_macro.A_DOUT[40];
-    release dut.u_core.u_records.u_tile[5].u_ram.u_macro.A_DOUT[63];
-  endtask
-
-  task automatic inject_odd();
-    force dut.u_core.u_front.u_rowbuf1.u_macro.A_DOUT[30] = 1'b1;
-    force dut.u_core.u_front.u_rowbuf1.u_macro.B_DOUT[30] = 1'b1;
-    force dut.u_core.u_records.u_tile[0].u_ram.u_macro.A_DOUT[0] = 1'b1;
-    force dut.u_core.u_records.u_tile[2].u_ram.u_macro.A_DOUT[33] = 1'b1;
-    force dut.u_core.u_records.u_tile[4].u_ram.u_macro.A_DOUT[50] = 1'b1;
-    force dut.u_core.u_records.u_desc.u_ram.u_macro.A_DOUT[12] = 1'b1;
-  endtask
-
-  task automatic clear_odd();
-    release dut.u_core.u_front.u_rowbuf1.u_macro.A_DOUT[30];
-    release dut.u_core.u_front.u_rowbuf1.u_macro.B_DOUT[30];
-    release dut.u_core.u_records.u_tile[0].u_ram.u_macro.A_DOUT[0];
-    release dut.u_core.u_records.u_tile[2].u_ram.u_macro.A_DOUT[33];
-    release dut.u_core.u_records.u_tile[4].u_ram.u_macro.A_DOUT[50];
-    release dut.u_core.u_records.u_desc.u_ram.u_macro.A_DOUT[12];
-  endtask
-`endif
 
   // ONE RUN
   // Starts a run, polls BIST_STATUS until done and compares the whole word.
@@ -234,18 +176,21 @@ module bist_fault_tb;
 
     inject_even();
     bist_run("even memories, a bit held at 0", STATUS_EVEN);
-    clear_even();
+    clear_faults();
 
     inject_odd();
     bist_run("odd memories, a bit held at 1", STATUS_ODD);
-    clear_odd();
+    clear_faults();
 
     bist_run("no fault again", STATUS_CLEAN);
 
-    if (failures == 0)
+    if (failures == 0) begin
       $display("BIST FAULT PASS: each held bit failed its own memory and no other");
-    else
+      $display("BENCH PASS");
+    end else begin
       $error("BIST FAULT FAIL: %0d runs reported other than expected", failures);
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 
@@ -253,7 +198,85 @@ module bist_fault_tb;
   initial begin
     #(5.0e6);
     $error("BIST FAULT FAIL: watchdog");
+    $display("BENCH FAIL");
     $finish;
   end
 
 endmodule
+
+// FAULT PROBES
+// One module for each memory type, bound into every instance of it.
+
+function automatic bit bist_fault_path_has(input string path, input string name);
+  for (int i = 0; i + name.len() <= path.len(); i++)
+    if (path.substr(i, i + name.len() - 1) == name)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+module bist_fault_probe_2p_1024x32;
+  string path;
+  initial path = $sformatf("%m");
+  always @(bist_fault_tb.fault_set) begin
+    if (bist_fault_tb.fault_set == 1 && bist_fault_path_has(path, "u_rowbuf0")) begin
+      force RM_IHPSG13_2P_1024x32_c2_bm_bist.A_DOUT[5] = 1'b0;
+      force RM_IHPSG13_2P_1024x32_c2_bm_bist.B_DOUT[5] = 1'b0;
+    end else if (bist_fault_tb.fault_set == 2 && bist_fault_path_has(path, "u_rowbuf1")) begin
+      force RM_IHPSG13_2P_1024x32_c2_bm_bist.A_DOUT[30] = 1'b1;
+      force RM_IHPSG13_2P_1024x32_c2_bm_bist.B_DOUT[30] = 1'b1;
+    end else begin
+      release RM_IHPSG13_2P_1024x32_c2_bm_bist.A_DOUT[5];
+      release RM_IHPSG13_2P_1024x32_c2_bm_bist.B_DOUT[5];
+      release RM_IHPSG13_2P_1024x32_c2_bm_bist.A_DOUT[30];
+      release RM_IHPSG13_2P_1024x32_c2_bm_bist.B_DOUT[30];
+    end
+  end
+endmodule
+
+module bist_fault_probe_2p_256x16;
+  string path;
+  initial path = $sformatf("%m");
+  always @(bist_fault_tb.fault_set) begin
+    if (bist_fault_tb.fault_set == 1 && bist_fault_path_has(path, "u_parent")) begin
+      force RM_IHPSG13_2P_256x16_c2_bm_bist.A_DOUT[9] = 1'b0;
+      force RM_IHPSG13_2P_256x16_c2_bm_bist.B_DOUT[9] = 1'b0;
+    end else begin
+      release RM_IHPSG13_2P_256x16_c2_bm_bist.A_DOUT[9];
+      release RM_IHPSG13_2P_256x16_c2_bm_bist.B_DOUT[9];
+    end
+  end
+endmodule
+
+module bist_fault_probe_1p_256x64;
+  string path;
+  initial path = $sformatf("%m");
+  always @(bist_fault_tb.fault_set) begin
+    if (bist_fault_tb.fault_set == 1 && bist_fault_path_has(path, "u_tile[1]"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[17] = 1'b0;
+    else if (bist_fault_tb.fault_set == 1 && bist_fault_path_has(path, "u_tile[3]"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[40] = 1'b0;
+    else if (bist_fault_tb.fault_set == 1 && bist_fault_path_has(path, "u_tile[5]"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[63] = 1'b0;
+    else if (bist_fault_tb.fault_set == 2 && bist_fault_path_has(path, "u_tile[0]"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[0] = 1'b1;
+    else if (bist_fault_tb.fault_set == 2 && bist_fault_path_has(path, "u_tile[2]"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[33] = 1'b1;
+    else if (bist_fault_tb.fault_set == 2 && bist_fault_path_has(path, "u_tile[4]"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[50] = 1'b1;
+    else if (bist_fault_tb.fault_set == 2 && bist_fault_path_has(path, "u_desc"))
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[12] = 1'b1;
+    else begin
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[17];
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[40];
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[63];
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[0];
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[33];
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[50];
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[12];
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_2P_1024x32_c2_bm_bist bist_fault_probe_2p_1024x32 u_fault_probe ();
+bind RM_IHPSG13_2P_256x16_c2_bm_bist bist_fault_probe_2p_256x16 u_fault_probe ();
+bind RM_IHPSG13_1P_256x64_c2_bm_bist bist_fault_probe_1p_256x64 u_fault_probe ();
