@@ -62,7 +62,7 @@ BIST_FAULT_RTL_DIR := build/bist_fault
 BIST_FAULT_RTL_DAMAGED := $(patsubst rtl/pem_bist_collar.v,$(BIST_FAULT_RTL_DIR)/pem_bist_collar.v,$(RTL_FILES))
 
 bist-fault: $(CHECK_NETLIST)
-	$(NETLIST_SIM) -DNETLIST --top bist_fault_tb $(BIST_FAULT_TB) $(CHECK_NETLIST) $(NETLIST_MODELS) \
+	$(NETLIST_SIM) --top bist_fault_tb $(BIST_FAULT_TB) $(CHECK_NETLIST) $(NETLIST_MODELS) \
 	  > $(REPORTS_DIR)/bist_fault.log 2>&1 || { tail -20 $(REPORTS_DIR)/bist_fault.log; exit 1; }
 	@grep -E "^run " $(REPORTS_DIR)/bist_fault.log
 	@grep "BIST FAULT PASS" $(REPORTS_DIR)/bist_fault.log
@@ -70,7 +70,7 @@ bist-fault: $(CHECK_NETLIST)
 bist-fault-selftest: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_SCRATCH)
 	python3 scripts/bist_fault/damage.py netlist $(CHECK_NETLIST) $(CHECK_SCRATCH)/damaged_flag.v
-	! $(NETLIST_SIM) -DNETLIST --top bist_fault_tb $(BIST_FAULT_TB) $(CHECK_SCRATCH)/damaged_flag.v \
+	! $(NETLIST_SIM) --top bist_fault_tb $(BIST_FAULT_TB) $(CHECK_SCRATCH)/damaged_flag.v \
 	  $(NETLIST_MODELS) > $(CHECK_SCRATCH)/damaged_flag.log 2>&1
 	grep -q "BIST FAULT FAIL" $(CHECK_SCRATCH)/damaged_flag.log
 	@echo "BIST fault self-test: the netlist with a damaged fail flag fails"
