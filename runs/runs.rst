@@ -158,3 +158,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,790 um2
      - rebuild_clean.rst
+   * - Fault run as a second bench, whole sign-off
+     - 86ffa82
+     - sign-off and hand-off on the layout of f31f055
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,786 um2
+     - bist_fault.rst
