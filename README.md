@@ -102,7 +102,8 @@ flow through detailed placement, proves the placed netlist
 equal to the RTL, runs early sign-off on the placed layout in every mode, and holds the placed
 design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
 clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4,
-55cc5f4, dae61b7 and, with the fault run, b1a3d5a and c4e34f4).
+55cc5f4, dae61b7, with the fault run b1a3d5a and c4e34f4, and with the fault run as a second
+sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30).
 
 `make signoff` rebuilds everything from the RTL to the GDS at eight threads, runs the full
 sign-off and the project's own checks, and writes the hand-off views (81 minutes on eight threads
