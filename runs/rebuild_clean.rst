@@ -72,3 +72,41 @@ up to date, the self-test fault run passing), and every self-test failed its dam
     lock, frozen, rebuilt, levels, faults
 
 The record check held every figure to ``runs/signoff.csv`` as the run on f31f055 renewed it.
+
+Fourth rebuild, on a replaced machine
+-------------------------------------
+
+The machine was replaced between sessions, so the build folder started empty. ``make signoff``
+in the project's checkout at commit dc179ac (tools at the versions in ``tools/README.rst``)
+rebuilt everything on eight threads in 79 minutes: 14 to the GDS with seal ring and fill, about
+1 for the own checks and their self-tests, 62 for the whole sign-off run and 2 for the hand-off
+views. The same commit's CI script ran beside it in a fresh clone with an empty HOME and passed
+in 628 s.
+
+- The synthesized netlist (sha256 d011b85b6d1a) and the chain map (8f8a5e74955d) are those
+  recorded above; the finished layout and its netlist had no digest on record, so this run
+  gives them one for the next comparison: final.v f54f062c4284, and final.def without its
+  first (comment) line b063e7bb4edb (``tail -n +2 final.def | sha256sum``).
+- Every figure equals that of ``runs/signoff.csv`` (the whole run on 86ffa82): setup +0.440172
+  ns, hold +0.10164 ns, power 78.651 mW, cell area 1.0908e+06 um2, wire 3.9453e+06 um, 53,709
+  cells, 1,243 line cycles, 20,527 self-test cycles. The record check passed, 17 of 17.
+- The own checks gave the same figures (insertion 3.115 ns, skew 0.470 ns, hold cells 1.75%, 8
+  chains, 22,850 four-state samples, the test-pin map up to date, the fault run passing), and
+  every self-test failed its damaged input.
+- The bench runs took 42.3 s in all (``rtl_simulation_s``) beside the CI run's own bench,
+  coverage and mutants; the check passed with its note that over 40 s slows gate simulation and
+  mutants. Run alone on this machine, beside only the flow's fill step, ``signoff --only bench``
+  on the same commit gave 36.5 s.
+
+::
+
+    OPEN  routing      5 of 6 items passed, 645 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  lvs          24 of 24 items passed, 2089 s
+    PASS  mutants      2 of 2 items passed, 2351 s
+    PASS  drc          3 of 3 items passed, 3557 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pem_chip (not signed off): 29 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults
+
+The one open item is the locked top-layer limit of ``signoff/pending``, as before.

@@ -168,3 +168,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,786 um2
      - bist_fault.rst
+   * - Fourth rebuild, on a replaced machine
+     - dc179ac
+     - RTL to sign-off and hand-off
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,790 um2
+     - rebuild_clean.rst

@@ -12,7 +12,8 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The latest whole sign-off run (`make signoff` on commit
-86ffa82, [runs/bist_fault.rst](runs/bist_fault.rst)) ends `SIGNOFF OPEN`: 29 checks pass,
+86ffa82, [runs/bist_fault.rst](runs/bist_fault.rst), repeated from an empty build folder on
+dc179ac with the same figures) ends `SIGNOFF OPEN`: 29 checks pass,
 among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
 simulation of the synthesized and the final netlist, equivalence, coverage, mutants and the
 record of figures (17 of 17 against `runs/signoff.csv`). One item stays open, in
@@ -24,7 +25,9 @@ the design's bench alone gives 25 of 30, one short. The first whole run
 from a clean checkout of commit 0868145 ([runs/rebuild_clean.rst](runs/rebuild_clean.rst)) gave
 the same layout byte for byte and the same verdict, and a third rebuild from a clean checkout of
 commit db64501 gave the DEF of f31f055 with every recorded figure within its bound (record 17 of
-17). The layout has not changed since f31f055. The RTL is frozen at commit fb163d8. The table
+17). A fourth rebuild, of commit dc179ac on a replaced machine with an empty build folder, gave
+every figure of `runs/signoff.csv` unchanged and the same verdict. The layout has not changed
+since f31f055. The RTL is frozen at commit fb163d8. The table
 gives each target against the latest measurement, the run that made it and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -32,7 +35,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 86ffa82 | met |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 86ffa82 | met |
 | Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 86ffa82 | met |
-| Bench run time, all runs | under 40 s | 39.8 s alone at one job (`--only bench -j 1`); 48.3 s (`rtl_simulation_s`) beside the other checks | `signoff --only bench`; whole sign-off | 86ffa82 | met alone, at the bound |
+| Bench run time, all runs | under 40 s | 39.8 s alone at one job (`--only bench -j 1`), 48.3 s (`rtl_simulation_s`) beside the other checks; on the replaced machine 36.5 s alone, 42.3 s beside a CI run | `signoff --only bench`; whole sign-off | 86ffa82; dc179ac | met alone, at the bound |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 86ffa82 | met |
 | Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | 86ffa82 | met |
 | Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off | 86ffa82 | met; one short at a release |
@@ -103,11 +106,12 @@ equal to the RTL, runs early sign-off on the placed layout in every mode, and ho
 design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
 clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4,
 55cc5f4, dae61b7, with the fault run b1a3d5a and c4e34f4, and with the fault run as a second
-sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30).
+sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc179ac, 10 min
+28 s beside a whole rebuild).
 
 `make signoff` rebuilds everything from the RTL to the GDS at eight threads, runs the full
-sign-off and the project's own checks, and writes the hand-off views (81 minutes on eight threads
-from a clean checkout, 51 to 56 when the layout is built); `SIGNOFF_FLAGS=--record` renews
+sign-off and the project's own checks, and writes the hand-off views (68 to 81 minutes on eight threads
+from a clean checkout, 79 on dc179ac on a replaced machine; 51 to 72 when the layout is built); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`,
 `make handoff`.
 
