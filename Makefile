@@ -18,10 +18,11 @@ export TOP RTL_FILES FLOW_SDC
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/antenna.mk
 -include tools/checks.mk
 
 help:
-	@echo "make synth | place | ci | check | check-selftest | early | equiv-synth | equiv-placed | signoff"
+	@echo "make synth | place | ci | check | check-selftest | early | equiv-synth | equiv-placed | signoff | antenna-probe"
 
 # SYNTHESIS
 synth: $(SYNTH_OUT_DIR)/$(TOP).v
@@ -59,8 +60,8 @@ check-cases:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CI_STEPS := lock-design-bench check-cases bist-fault-rtl bist-fault-rtl-selftest place check check-selftest \
-  equiv-placed early
+CI_STEPS := lock-design-bench check-cases bist-fault-rtl bist-fault-rtl-selftest antenna-probe-selftest place check \
+  check-selftest equiv-placed early
 
 ci:
 	@failed=""; \
@@ -74,21 +75,25 @@ ci:
 # FULL RUN
 # The project's own checks cover what the sign-off command does not measure: insertion and
 # skew with the SRAM clock pins, the hold-cell share, the scan shift through every chain, the
-# four-state netlist run, the test-pin map and the self-test's fault detection. Each runs once
-# on a damaged copy as well.
+# four-state netlist run, the test-pin map, the self-test's fault detection and the antenna
+# probe of the GDS. Each runs once on a damaged input as well. The antenna probe takes about
+# half an hour on one core, so it runs beside the others and its log is shown at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
 # hand-off views follow, from the same layout, whatever the verdict.
 OWN_CHECKS := clock-check hold-share scan-shift x-check test-pin-map-check bist-fault
 OWN_SELFTESTS := clock-check-selftest hold-share-selftest scan-shift-selftest x-check-selftest test-pin-map-selftest \
-  bist-fault-selftest
+  bist-fault-selftest antenna-probe-selftest
+ANTENNA_LOG := build/backend_scratch/antenna_probe.log
 
 signoff:
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) final
-	@failed=""; \
+	@failed=""; mkdir -p $(dir $(ANTENNA_LOG)); \
+	$(MAKE) --no-print-directory antenna-probe > $(ANTENNA_LOG) 2>&1 & probe=$$!; \
 	for step in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$probe || failed="$$failed antenna-probe"; cat $(ANTENNA_LOG); \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi
 
