@@ -34,5 +34,36 @@ none, and sign-off says so in its antenna check::
     sg13g2_IOPadOut16mA
 
 The probe reads the output pads' gates from their layout in the GDS, and it finds no violation on
-the 20 nets into the output pads either. The probe is not part of ``make signoff``;
-it would have to run again after a layout change.
+the 20 nets into the output pads either. At that time the probe was not part of ``make signoff``.
+
+The probe as a make target
+--------------------------
+
+The layout changed at commit f31f055 (the ECO stage's routed setup rounds), and the probe above
+had not run on it. The probe is now ``make antenna-probe`` (``scripts/antenna_probe/probe.py``),
+and ``make signoff`` runs it beside its other checks. The script writes the stricter copy of the
+kit's deck into the build folder at each run, stops if any of the three lines that it changes is
+missing or repeated in the kit's deck, and fails on a marker, a run that ends with an error or
+does not finish within two hours, and a report that is missing or cannot be read.
+
+``make antenna-probe-selftest``, which CI runs too, builds three small layouts from the kit's
+``sg13g2_inv_1`` and ``sg13g2_antennanp`` cells (``scripts/antenna_probe/test_layout.py``), each in
+a few seconds:
+
+===============================================================  ============  ==============
+Layout                                                           Kit's deck    Probe
+===============================================================  ============  ==============
+700 um Metal1 strip on the inverter's input (ratio about 950)    14 markers    14 markers
+The same strip with a diode that only Metal2 joins               0 markers     14 markers
+10 um Metal1 strip (ratio about 14)                              0 markers     0 markers
+===============================================================  ============  ==============
+
+The second row shows the difference from the kit's deck, which counts the diode for the whole
+net. The kit's deck column was run once by hand, outside make.
+
+``make antenna-probe`` on ``build/pnr/final.gds`` of the layout of f31f055 (the GDS rebuilt on
+commit dc179ac, sha256 986106bb923d8026...), with the probe's files equal to commit 5796159,
+took 31 minutes 34 s on one core with 3.4 GB at its peak::
+
+    antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 1893 s
+    ANTENNA PROBE PASS

@@ -55,7 +55,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 86ffa82 | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | 86ffa82 | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
-| Antennas in the GDS, no diode credit | no marker | 0 markers | kit deck without diode credit, outside make ([record](runs/antenna_strict.rst)) | 19939b5 | met |
+| Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of f31f055 ([record](runs/antenna_strict.rst)) | 5796159 | met |
 | Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 86ffa82 | open (limit) |
 | DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 86ffa82 | met |
 | LVS | clean | 24 of 24 items | whole sign-off | 86ffa82 | met |
@@ -102,17 +102,20 @@ The test command is
 It runs `signoff` on the lock, the design description, the testbench, coverage and mutants, checks
 the reference model's cases, runs the memory self-test with injected faults on the RTL, runs the
 flow through detailed placement, proves the placed netlist
-equal to the RTL, runs early sign-off on the placed layout in every mode, and holds the placed
-design to the floorplan and scan targets. `.ci/run` installs what it needs and calls it; on a
+equal to the RTL, runs early sign-off on the placed layout in every mode, holds the placed
+design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
+layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a
 clean checkout with an empty HOME it passed in 9 to 11 minutes at four threads (commits 58775c4,
 55cc5f4, dae61b7, with the fault run b1a3d5a and c4e34f4, and with the fault run as a second
 sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc179ac, 10 min
 28 s beside a whole rebuild).
 
 `make signoff` rebuilds everything from the RTL to the GDS at eight threads, runs the full
-sign-off and the project's own checks, and writes the hand-off views (68 to 81 minutes on eight threads
+sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
+on the GDS without credit for a diode that only a higher layer joins, about half an hour on one
+core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
 from a clean checkout, 79 on dc179ac on a replaced machine; 51 to 72 when the layout is built); `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`,
+`runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
 `make handoff`.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
