@@ -67,3 +67,24 @@ took 31 minutes 34 s on one core with 3.4 GB at its peak::
 
     antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 1893 s
     ANTENNA PROBE PASS
+
+Whole sign-off with the probe
+-----------------------------
+
+``make signoff`` on commit 5796159 (the layout of f31f055 up to date, so only sign-off, the
+project's checks, the probe and the hand-off views ran; eight threads for sign-off and four for
+the probe) took 63 minutes 46 s. The probe ran beside the rest and took 2,080 s there::
+
+    antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 2080 s
+    ANTENNA PROBE PASS
+    antenna probe self-test: both long strips fail and the short one passes
+
+Sign-off's verdict and figures are those of the runs before, with the record passing::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pem_chip (not signed off): 29 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults
+
+The own checks gave the same figures (insertion 3.115 ns, skew 0.470 ns, hold cells 1.75%, scan
+shift through 8 chains, 22,850 samples known, the test-pin map up to date, the fault run passing),
+and each self-test failed its damaged input. The bench took 39.8 s (``rtl_simulation_s``).

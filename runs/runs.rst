@@ -178,3 +178,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,790 um2
      - rebuild_clean.rst
+   * - Antenna probe in make signoff, whole sign-off
+     - 5796159
+     - sign-off, own checks and antenna probe on the layout of f31f055
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; probe 0 markers
+     - 1,090,786 um2
+     - antenna_strict.rst

@@ -12,8 +12,9 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The latest whole sign-off run (`make signoff` on commit
-86ffa82, [runs/bist_fault.rst](runs/bist_fault.rst), repeated from an empty build folder on
-dc179ac with the same figures) ends `SIGNOFF OPEN`: 29 checks pass,
+5796159, which also runs the antenna probe of the GDS, [runs/antenna_strict.rst](runs/antenna_strict.rst);
+the same figures as on 86ffa82, [runs/bist_fault.rst](runs/bist_fault.rst), and from an empty
+build folder on dc179ac) ends `SIGNOFF OPEN`: 29 checks pass,
 among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
 simulation of the synthesized and the final netlist, equivalence, coverage, mutants and the
 record of figures (17 of 17 against `runs/signoff.csv`). One item stays open, in
@@ -32,33 +33,33 @@ gives each target against the latest measurement, the run that made it and the c
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 86ffa82 | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 86ffa82 | met |
-| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 86ffa82 | met |
-| Bench run time, all runs | under 40 s | 39.8 s alone at one job (`--only bench -j 1`), 48.3 s (`rtl_simulation_s`) beside the other checks; on the replaced machine 36.5 s alone, 42.3 s beside a CI run | `signoff --only bench`; whole sign-off | 86ffa82; dc179ac | met alone, at the bound |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 86ffa82 | met |
-| Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | 86ffa82 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off | 86ffa82 | met; one short at a release |
-| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | 86ffa82 | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | 86ffa82 | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 5796159 | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 5796159 | met |
+| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 5796159 | met |
+| Bench run time, all runs | under 40 s | 39.8 s (`rtl_simulation_s`) in the whole run; 33.5 s alone at one job (`--only bench -j 1`) on the same machine; earlier 48.3 s in the whole run of 86ffa82 on a busier machine | whole sign-off; `signoff --only bench` | 5796159; b2aa8a0 | met, at the bound |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 5796159 | met |
+| Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | 5796159 | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off | 5796159 | met; one short at a release |
+| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | 5796159 | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | 5796159 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | whole sign-off | 86ffa82 | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | 86ffa82 | met |
-| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | 86ffa82 | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | 86ffa82 | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 86ffa82 | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 86ffa82 | met |
-| Hold-cell share | < 8% | 1.75% | `make hold-share` | 86ffa82 | met |
-| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 86ffa82 | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 86ffa82 | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 86ffa82 | met |
-| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 86ffa82 | met |
-| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | 86ffa82 | met |
+| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | whole sign-off | 5796159 | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | 5796159 | met |
+| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | 5796159 | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | 5796159 | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 5796159 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 5796159 | met |
+| Hold-cell share | < 8% | 1.75% | `make hold-share` | 5796159 | met |
+| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 5796159 | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 5796159 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 5796159 | met |
+| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 5796159 | met |
+| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | 5796159 | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
 | Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of f31f055 ([record](runs/antenna_strict.rst)) | 5796159 | met |
-| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 86ffa82 | open (limit) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 86ffa82 | met |
-| LVS | clean | 24 of 24 items | whole sign-off | 86ffa82 | met |
+| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 5796159 | open (limit) |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 5796159 | met |
+| LVS | clean | 24 of 24 items | whole sign-off | 5796159 | met |
 
 ## Hand-off
 
@@ -84,8 +85,12 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   inside the design, so it cannot hold a memory bit, and alone it catches 25 of 30 (bar 26): it
   misses survivor 1, a fail flag that does not hold, which only a faulty memory shows. The four
   other survivors change nothing that the pins show ([record](runs/bist_fault.rst)).
-- The bench's run time is at its bound: 39.8 s alone at one job on commit 86ffa82 (34.3 s in the
-  whole run of f31f055, 48.3 s in that of 86ffa82, on a busier machine). Nearly a third of it (29% of the simulated cycles) is
+- The bench's run time is at its bound: 39.8 s in the whole run of commit 5796159 and 33.5 s
+  alone at one job on the same machine (39.8 s alone on commit 86ffa82, 34.3 s in the whole run
+  of f31f055, 48.3 s in that of 86ffa82, on a busier machine). Driving the three sensor inputs
+  from one delayed assignment a cycle in place of three saved about 10% without sign-off's clock
+  probes and nothing measurable with them (33.8 s against 33.5 s alone), so the bench was left
+  as it is. Nearly a third of it (29% of the simulated cycles) is
   one 1,025-line frame that the test of the 1,024-line limit needs, and a trial of running the
   other checks during frames and blanking saved only 3% of the simulated time, so the bench was
   left as it is.
