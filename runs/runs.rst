@@ -188,3 +188,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; probe 0 markers
      - 1,090,786 um2
      - antenna_strict.rst
+   * - Release run (``--release``)
+     - c1ca09d
+     - release bars on the layout of f31f055
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean
+     - 1,090,786 um2
+     - release_run.rst

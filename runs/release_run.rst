@@ -1,0 +1,39 @@
+Release run
+===========
+
+What sign-off's release bars say of the design as it stands: ``signoff run
+signoff/pem_chip.toml --release -j 8`` on commit c1ca09d, on the build folder of ``make
+signoff`` (layout of f31f055, unchanged since), in a folder of its own. It took 39 min 29 s.
+A release applies the same checks as a whole run, counts the mutants by the design's bench
+alone (the memory fault run, listed under ``[[extra_bench]]``, does not count) and lets no item
+stay open.
+
+Result
+------
+
+::
+
+    FAIL  routing      5 of 6 items passed, 1184 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    FAIL  mutants      1 of 2 items passed, 1720 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    figures: bench_line_cycles=1243 bench_bist_cycles=20527 synth_cells=53709 ...
+             power_mw=78.651 period_ns=10 setup_slack_ns=0.44017 hold_slack_ns=0.10164 ...
+    SIGNOFF FAIL pem_chip (not signed off): 28 passed; failed: mutants, routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+The 28 other checks pass with the figures of the whole run on 5796159 (record 17 of 17), and the
+control mutants 18 of 20. ``rtl_simulation_s`` was 35.5 s in this run. A run of ``--only
+lock,design,bench -j 1`` on the same commit, just before it, took 31.9 s for all twelve bench runs.
+
+The two failures are the two known open items, and no other:
+
+- ``top_layer``: the locked limit counts the 43 signal pads' port pins, which the pad ring puts on
+  the bond pads' TopMetal2; no routed signal wire is above Metal5. It stands in
+  ``signoff/pending`` for a mended limit (see routed_first.rst).
+- ``mutants, all``: 25 of 30 by the design's bench. The survivors are 1 (a memory fail flag that
+  does not hold, which only a faulty memory shows; the fault run catches it, see bist_fault.rst),
+  9, 18, 25 and 28, each of which changes nothing that the pins show under the interface
+  description (bist_fault.rst gives the reason for each). A release needs 26.
+
+The kit's extra DRC rules are not run at a release of this size (a note of the drc check).

@@ -21,7 +21,10 @@ record of figures (17 of 17 against `runs/signoff.csv`). One item stays open, in
 `signoff/pending`: the locked top-layer limit, which counts the bond pads' TopMetal2 port pins and
 so misstates the requirement for a padded chip. The mutant bar is met with the memory fault run
 counted as a second bench (26 of 30); sign-off does not count that bench at a release, where
-the design's bench alone gives 25 of 30, one short. The first whole run
+the design's bench alone gives 25 of 30, one short. A release run (`signoff run --release` on
+commit c1ca09d, [runs/release_run.rst](runs/release_run.rst)) ends `SIGNOFF FAIL` on exactly
+these two items, routing's top layer and the mutants (25 of 30), with the 28 other checks
+passing. The first whole run
 ([runs/signoff_first.rst](runs/signoff_first.rst), commit 9491f5a) and a rebuild of everything
 from a clean checkout of commit 0868145 ([runs/rebuild_clean.rst](runs/rebuild_clean.rst)) gave
 the same layout byte for byte and the same verdict, and a third rebuild from a clean checkout of
@@ -36,10 +39,10 @@ gives each target against the latest measurement, the run that made it and the c
 | Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 5796159 | met |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 5796159 | met |
 | Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 5796159 | met |
-| Bench run time, all runs | under 40 s | 39.8 s (`rtl_simulation_s`) in the whole run; 33.5 s alone at one job (`--only bench -j 1`) on the same machine; earlier 48.3 s in the whole run of 86ffa82 on a busier machine | whole sign-off; `signoff --only bench` | 5796159; b2aa8a0 | met, at the bound |
+| Bench run time, all runs | under 40 s | 39.8 s (`rtl_simulation_s`) in the whole run; 33.5 s alone at one job (`--only bench -j 1`) on the same machine; 31.9 s alone and 35.5 s in the release run on c1ca09d; earlier 48.3 s in the whole run of 86ffa82 on a busier machine | whole sign-off; `signoff --only bench` | 5796159; b2aa8a0 | met, at the bound |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 5796159 | met |
 | Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | 5796159 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off | 5796159 | met; one short at a release |
+| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off; release run | 5796159; c1ca09d | met; fails at a release (one short) |
 | Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | 5796159 | met |
 | Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | 5796159 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
