@@ -96,7 +96,10 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   as it is. Nearly a third of it (29% of the simulated cycles) is
   one 1,025-line frame that the test of the 1,024-line limit needs, and a trial of running the
   other checks during frames and blanking saved only 3% of the simulated time, so the bench was
-  left as it is.
+  left as it is. A profile of the longest run (`regs`, 9.2 s, on the bench that
+  `signoff run --only bench -j 1` built from commit e8eb41a) put 57% of the time in the design's
+  own evaluation and about a third in the simulator's scheduling of timed waits, with no single
+  function above 10%, so no one change to the bench would gain much.
 
 The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
 from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
