@@ -85,6 +85,26 @@ hold-share-selftest: $(RESULTS_DIR)/6_cts.odb
 
 .PHONY: clock-check clock-check-selftest hold-share hold-share-selftest
 
+# SIGNAL LAYERS
+# No signal wire or via above Metal5 on the final database; a port pin above it only on a bond
+# pad of its own net. It stands in for sign-off's top-layer item, which counts the bond pads'
+# port pins. The self-test adds a TopMetal1 path and a port pin off its pad, and must see both.
+signal-layers: $(CHECK_ODB)
+	$(CHECK_ENV) $(PNR) -log $(LOG_DIR)/signal_layers.log scripts/signal_layers.tcl
+
+signal-layers-selftest: $(CHECK_ODB)
+	@mkdir -p $(CHECK_SCRATCH)
+	CHECK_ODB=$(CHECK_ODB) DAMAGED_ODB=$(CHECK_SCRATCH)/layers_damaged.odb \
+	  $(PNR) -log $(CHECK_SCRATCH)/layers_damage.log scripts/signal_layers_damage.tcl
+	! CHECK_ODB=$(CHECK_SCRATCH)/layers_damaged.odb CHECK_REPORTS=$(CHECK_SCRATCH) \
+	  $(PNR) -log $(CHECK_SCRATCH)/signal_layers.log scripts/signal_layers.tcl
+	grep -q "ABOVE wire .*TopMetal1" $(CHECK_SCRATCH)/signal_layers.rpt
+	grep -q "ABOVE port pin jtag_tdi on TopMetal2" $(CHECK_SCRATCH)/signal_layers.rpt
+	grep -q "SIGNAL LAYERS FAIL" $(CHECK_SCRATCH)/signal_layers.rpt
+	@echo "signal layers self-test: the TopMetal1 path and the port pin off its pad fail"
+
+.PHONY: signal-layers signal-layers-selftest
+
 # TEST-PIN MAP
 # doc/test_pins.rst is generated from the routed netlist, each chain traced pin to pin and held
 # to the stitching step's chain map. The check regenerates it and compares; the self-test cuts
