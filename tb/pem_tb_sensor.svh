@@ -1,8 +1,9 @@
   // SENSOR
   // A frame is pix_fv high, a porch, the lines with pix_lv high for 1024
   // pixels and low for the horizontal blanking between them, a porch, and
-  // pix_fv low for the vertical blanking. Inputs change 1 ns after the
-  // rising edge of pclk, and hold noise while pix_lv is low.
+  // pix_fv low for the vertical blanking. The sequence advances at the
+  // rising edge of pclk and the inputs change at the falling edge, half a
+  // period from either sampling edge; they hold noise while pix_lv is low.
   localparam int LINE_PIXELS = 1024;
   localparam int FRAME_LINE_LIMIT = 1024;
   localparam int FRAME_PORCH = 16;
@@ -28,17 +29,33 @@
   int          sensor_base = 0;
   longint      sensor_line_cycle [0:FRAME_LINE_LIMIT-1];
   longint      sensor_end_cycle = 0;
+  logic        sensor_fv = 1'b0;
+  logic        sensor_lv = 1'b0;
+  logic [9:0]  sensor_data = '0;
+  bit          sensor_drive = 1'b0;
+
+  // The values that the sequence chose at the last rising edge go to the
+  // pins at the falling edge, in the time step that pclk already has.
+  always @(negedge pclk) begin
+    if (sensor_drive) begin
+      pix_fv <= sensor_fv;
+      pix_lv <= sensor_lv;
+      pix_data <= sensor_data;
+      sensor_drive = sensor_pending;
+    end
+  end
 
   // One frame per request, a pixel per cycle.
   always @(posedge pclk) begin
     if (sensor_pending) begin
       sensor_noise = {sensor_noise[14:0], sensor_noise[15] ^ sensor_noise[13] ^ sensor_noise[12] ^ sensor_noise[10]};
       sensor_count++;
+      sensor_drive = 1'b1;
       case (sensor_phase)
         SENSOR_PIXELS: begin
-          pix_fv <= #1 1'b1;
-          pix_lv <= #1 1'b1;
-          pix_data <= #1 sensor_flat ? 10'(FLAT_PIXEL) : case_pixels[sensor_base + (sensor_count - 1) % LINE_PIXELS][9:0];
+          sensor_fv = 1'b1;
+          sensor_lv = 1'b1;
+          sensor_data = sensor_flat ? 10'(FLAT_PIXEL) : case_pixels[sensor_base + (sensor_count - 1) % LINE_PIXELS][9:0];
           if (sensor_count == 1 && sensor_line < FRAME_LINE_LIMIT)
             sensor_line_cycle[sensor_line] = pclk_cycles;
           if (sensor_count == ((sensor_line == sensor_odd_line) ? sensor_odd_length : LINE_PIXELS)) begin
@@ -48,16 +65,16 @@
           end
         end
         SENSOR_VBLANK: begin
-          pix_fv <= #1 1'b0;
-          pix_lv <= #1 1'b0;
-          pix_data <= #1 sensor_noise[9:0];
+          sensor_fv = 1'b0;
+          sensor_lv = 1'b0;
+          sensor_data = sensor_noise[9:0];
           if (sensor_count >= sensor_vblank)
             sensor_pending = 1'b0;
         end
         default: begin
-          pix_fv <= #1 1'b1;
-          pix_lv <= #1 1'b0;
-          pix_data <= #1 sensor_noise[9:0];
+          sensor_fv = 1'b1;
+          sensor_lv = 1'b0;
+          sensor_data = sensor_noise[9:0];
           if (sensor_count == ((sensor_phase == SENSOR_HBLANK) ? sensor_hblank : FRAME_PORCH)) begin
             sensor_count = 0;
             if (sensor_phase == SENSOR_BACK) begin

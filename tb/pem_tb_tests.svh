@@ -1298,6 +1298,7 @@
   // the next one from the beginning.
   task automatic sensor_abort();
     sensor_pending = 1'b0;
+    sensor_drive = 1'b0;
     sensor_line = -1;
     pix_fv = 1'b0;
     pix_lv = 1'b0;
