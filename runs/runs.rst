@@ -198,3 +198,23 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean
      - 1,090,786 um2
      - release_run.rst
+   * - Own signal-layer check in make signoff, whole sign-off
+     - f4bb038
+     - sign-off and own checks on the layout of f31f055 (GDS merged again, same geometry)
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - signal_layers.rst
+   * - Bench sensor at the falling edge, whole sign-off
+     - f0dc6d5
+     - sign-off and own checks on the layout of f31f055
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - signal_layers.rst

@@ -12,14 +12,18 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The latest whole sign-off run (`make signoff` on commit
-5796159, which also runs the antenna probe of the GDS, [runs/antenna_strict.rst](runs/antenna_strict.rst);
-the same figures as on 86ffa82, [runs/bist_fault.rst](runs/bist_fault.rst), and from an empty
-build folder on dc179ac) ends `SIGNOFF OPEN`: 29 checks pass,
+f0dc6d5, with the project's own checks and the antenna probe of the GDS; the same figures as on
+f4bb038 and 5796159, [runs/signal_layers.rst](runs/signal_layers.rst),
+[runs/antenna_strict.rst](runs/antenna_strict.rst), and from an empty build folder on dc179ac)
+ends `SIGNOFF OPEN`: 29 checks pass,
 among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
 simulation of the synthesized and the final netlist, equivalence, coverage, mutants and the
 record of figures (17 of 17 against `runs/signoff.csv`). One item stays open, in
-`signoff/pending`: the locked top-layer limit, which counts the bond pads' TopMetal2 port pins and
-so misstates the requirement for a padded chip. The mutant bar is met with the memory fault run
+`signoff/pending`, as a fault of the sign-off command (a `tool:` row): routing's top-layer item
+counts port pins, and a chip's ports are its bond pads, which the kit draws on TopMetal2, so the
+item fails on any chip with a pad ring whatever the limit. The project's own signal-layer check
+(`make signal-layers`) stands in for it: no signal wire or via above Metal5, and the 43 port pins
+above it all on bond pads of their own nets. The mutant bar is met with the memory fault run
 counted as a second bench (26 of 30); sign-off does not count that bench at a release, where
 the design's bench alone gives 25 of 30, one short. A release run (`signoff run --release` on
 commit c1ca09d, [runs/release_run.rst](runs/release_run.rst)) ends `SIGNOFF FAIL` on exactly
@@ -36,33 +40,33 @@ gives each target against the latest measurement, the run that made it and the c
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | 5796159 | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | 5796159 | met |
-| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | 5796159 | met |
-| Bench run time, all runs | under 40 s | 39.8 s (`rtl_simulation_s`) in the whole run; 33.5 s alone at one job (`--only bench -j 1`) on the same machine; 31.9 s alone and 35.5 s in the release run on c1ca09d; earlier 48.3 s in the whole run of 86ffa82 on a busier machine | whole sign-off; `signoff --only bench` | 5796159; b2aa8a0 | met, at the bound |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | 5796159 | met |
-| Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | 5796159 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off; release run | 5796159; c1ca09d | met; fails at a release (one short) |
-| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | 5796159 | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | 5796159 | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | f0dc6d5 | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | f0dc6d5 | met |
+| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | f0dc6d5 | met |
+| Bench run time, all runs | under 40 s | 29.1 s and 36.4 s alone at one job (`--only lock,design,bench -j 1`, two runs); 45.2 s (`rtl_simulation_s`) in the whole run, beside the other checks | `signoff --only bench`; whole sign-off | f0dc6d5 | met alone; over in the whole run |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | f0dc6d5 | met |
+| Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | f0dc6d5 | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off; release run | f0dc6d5; c1ca09d | met; fails at a release (one short) |
+| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | f0dc6d5 | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | f0dc6d5 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | whole sign-off | 5796159 | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | 5796159 | met |
-| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | 5796159 | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | 5796159 | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 5796159 | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 5796159 | met |
-| Hold-cell share | < 8% | 1.75% | `make hold-share` | 5796159 | met |
-| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 5796159 | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 5796159 | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 5796159 | met |
-| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 5796159 | met |
-| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | 5796159 | met |
+| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | whole sign-off | f0dc6d5 | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | f0dc6d5 | met |
+| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | f0dc6d5 | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | f0dc6d5 | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | f0dc6d5 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | f0dc6d5 | met |
+| Hold-cell share | < 8% | 1.75% | `make hold-share` | f0dc6d5 | met |
+| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | f0dc6d5 | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | f0dc6d5 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | f0dc6d5 | met |
+| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | f0dc6d5 | met |
+| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | f0dc6d5 | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
-| Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of f31f055 ([record](runs/antenna_strict.rst)) | 5796159 | met |
-| Signal layers | Metal1 to Metal5 | pad port pins on TopMetal2 | whole sign-off | 5796159 | open (limit) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | 5796159 | met |
-| LVS | clean | 24 of 24 items | whole sign-off | 5796159 | met |
+| Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of the layout of f31f055 ([record](runs/antenna_strict.rst)) | f0dc6d5 | met |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (1,617,996 shapes and vias decoded); 43 port pins above it, all on bond pads of their own nets ([record](runs/signal_layers.rst)) | `make signal-layers`; whole sign-off | f0dc6d5 | met by the own check; sign-off's item open (`tool:`, it counts the bond pads' port pins) |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | f0dc6d5 | met |
+| LVS | clean | 24 of 24 items | whole sign-off | f0dc6d5 | met |
 
 ## Hand-off
 
@@ -88,18 +92,18 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   inside the design, so it cannot hold a memory bit, and alone it catches 25 of 30 (bar 26): it
   misses survivor 1, a fail flag that does not hold, which only a faulty memory shows. The four
   other survivors change nothing that the pins show ([record](runs/bist_fault.rst)).
-- The bench's run time is at its bound: 39.8 s in the whole run of commit 5796159 and 33.5 s
-  alone at one job on the same machine (39.8 s alone on commit 86ffa82, 34.3 s in the whole run
-  of f31f055, 48.3 s in that of 86ffa82, on a busier machine). Driving the three sensor inputs
-  from one delayed assignment a cycle in place of three saved about 10% without sign-off's clock
-  probes and nothing measurable with them (33.8 s against 33.5 s alone), so the bench was left
-  as it is. Nearly a third of it (29% of the simulated cycles) is
-  one 1,025-line frame that the test of the 1,024-line limit needs, and a trial of running the
-  other checks during frames and blanking saved only 3% of the simulated time, so the bench was
-  left as it is. A profile of the longest run (`regs`, 9.2 s, on the bench that
-  `signoff run --only bench -j 1` built from commit e8eb41a) put 57% of the time in the design's
-  own evaluation and about a third in the simulator's scheduling of timed waits, with no single
-  function above 10%, so no one change to the bench would gain much.
+- The bench's run time is at its bound and depends on the machine's load. On commit f0dc6d5 the
+  twelve runs took 29.1 s and 36.4 s alone at one job, and 45.2 s inside the whole sign-off run,
+  beside the other checks (before that commit: 42.1 s and 48.4 s alone and 52.6 s in the whole
+  run of f4bb038 on the same day; 31.9 to 39.8 s on earlier days). Commit f0dc6d5 has the sensor
+  drive its pins at the falling edge of pclk instead of through three delayed assignments a
+  cycle, which cut the instructions of the sensor-heavy runs by 12% to 13% (callgrind, one run
+  each: `regs` 69.1 G to 59.9 G, `workload` 20.1 G to 17.6 G) with the same pin sequence and the
+  same figures. Nearly a third of the simulated cycles is one 1,025-line frame that the test of
+  the 1,024-line limit needs, at the interface's minimum line period of 1,280 cycles, and
+  running the other checks during frames and blanking saved only 3% of the simulated time. What
+  is left is the design's own evaluation and the simulator's trigger scheduling, with no single
+  function above 10% of the profile.
 
 The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
 from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
@@ -127,7 +131,7 @@ on the GDS without credit for a diode that only a higher layer joins, about half
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
 from a clean checkout, 79 on dc179ac on a replaced machine; 51 to 72 when the layout is built); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
-`make handoff`.
+`make handoff`, `make signal-layers`.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
