@@ -404,6 +404,13 @@ request, which aborts a self-test run but leaves frames and registers as they ar
 configuration write that is crossing into the pixel domain when either domain is reset is either
 applied whole or not at all.
 
+``pclk`` may stand through ``rst_n`` and after it, as with a sensor that starts its clock only
+once it is configured. The pixel domain then stays in reset until the second rising edge of
+``pclk``, while the SPI domain leaves reset with ``sclk`` and serves transfers. A configuration
+write made in that time, at any ``sclk`` rate, is applied within a few ``pclk`` cycles of the
+pixel domain leaving reset, before the initialization ends, so it holds for the first frame that
+the chip accepts.
+
 Production test
 ---------------
 

@@ -52,11 +52,13 @@ module pem_tb;
   // sweep across the PCLK cycle and every synchronizer sees every phase.
   localparam real SCLK_HALF_NS = 20.02;
   localparam real TCK_HALF_NS = 25.015;
+  localparam real SCLK_SLOW_HALF_NS = 2000.0;
 
   real   pclk_period_ns = 10.0;
   real   pclk_half_ns = 5.0;
   bit    pclk_hold = 1'b0;
   bit    sclk_hold = 1'b0;
+  real   sclk_half_ns = SCLK_HALF_NS;
   longint pclk_cycles = 0;
 
   initial begin
@@ -75,7 +77,7 @@ module pem_tb;
     #3.3;
     forever begin
       sclk = sclk_hold ? 1'b0 : ~sclk;
-      #(SCLK_HALF_NS);
+      #(sclk_half_ns);
     end
   end
 

@@ -1422,6 +1422,56 @@
     check_register({"CTRL ", where}, REG_CTRL, 16'h0001);
   endtask
 
+  // PCLK STANDING THROUGH RST_N, SCLK SLOW
+  // A sensor may hold pclk until it is configured. rst_n pulses while pclk
+  // stands and sclk runs at 250 kHz, and a CTRL write is made before pclk
+  // starts again; the pixel domain stays in reset until then. The write must
+  // hold for the first frame that the chip accepts: a flat frame that starts
+  // 400 pclk cycles after pclk, once the tables are initialized, is accepted
+  // and sent when the write set enable, and ignored when it cleared it; the
+  // stream is read after three more line periods. Before the
+  // stand, a reset with both clocks running is followed by one or two
+  // configuration writes that cross into the pixel domain.
+  localparam int PCLK_STAND_FRAME_DELAY = 400;
+  localparam int PCLK_STAND_DRAIN = 4000;
+
+  task automatic pclk_stand_reset_write(input bit enable, input int writes_before);
+    string where;
+    int    start;
+    where = $sformatf("after a CTRL write of enable %0d at a slow sclk while pclk stood through rst_n (%0d writes before)",
+                      enable, writes_before);
+    reset_and_settle(RESET_NS);
+    wait_initialized(50.0);
+    for (int n = 0; n < writes_before; n++) begin
+      spi_write(REG_T_LO, 16'd200);
+      wait_sclk(SETTLE_SCLK);
+    end
+    pclk_hold = 1'b1;
+    #(pclk_period_ns + 1.0);
+    sclk_half_ns = SCLK_SLOW_HALF_NS;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    check_ports_idle({"during rst_n while pclk stands, ", where});
+    rst_n = 1'b1;
+    frames_accepted = 0;
+    wait_sclk(4);
+    spi_write(REG_CTRL, {15'd0, enable});
+    start = rx_frames;
+    pclk_hold = 1'b0;
+    wait_pclk(PCLK_STAND_FRAME_DELAY);
+    sensor_flat_frame(3, 1000, -1, LINE_PIXELS);
+    sclk_half_ns = SCLK_HALF_NS;
+    wait_pclk(PCLK_STAND_DRAIN);
+    check_counter({"FRAMES ", where}, REG_FRAMES, enable ? 16'd1 : 16'd0);
+    check_register({"IGNORED ", where}, REG_IGNORED, enable ? 16'd0 : 16'd1);
+    check_register({"CTRL ", where}, REG_CTRL, {15'd0, enable});
+    check_value({"frames received ", where}, rx_frames - start, enable ? 1 : 0);
+    if (!enable) begin
+      spi_write(REG_CTRL, 16'h0001);
+      wait_sclk(SETTLE_SCLK);
+    end
+  endtask
+
   task automatic test_clock_stops();
     logic [15:0] data;
     longint      words;
@@ -1487,6 +1537,11 @@
     // STOPPED-CLOCK RESET IN EACH PHASE OF A CONFIGURATION HANDSHAKE
     for (int offset = 0; offset <= 48; offset += 6)
       stopped_reset_during_write(offset, (offset / 6) % 3);
+
+    // PCLK STANDING THROUGH RST_N WITH A WRITE BEFORE IT STARTS
+    pclk_stand_reset_write(1'b1, 1);
+    pclk_stand_reset_write(1'b0, 1);
+    pclk_stand_reset_write(1'b0, 2);
 
     if (load_case("union_shapes")) begin
       configure_thresholds(case_t_lo, case_t_hi);
