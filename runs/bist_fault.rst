@@ -74,6 +74,11 @@ results no column beat takes. Coverage rose from 98.96% / 98.08% to
 99.08% / 98.22% of lines and branches (98.96% / 98.1% by the design's bench alone). At a release
 the mutant bar binds on the design's bench alone, where it is 25 of 30, one short.
 
+Survivor 18 was later shown to change what the pins show: with ``pclk`` standing through a reset
+and a slow ``sclk``, a configuration write misses the first accepted frame. The design's bench
+now has that case and catches it, which brings the draw to 26 of 30 by the design's bench alone
+and 27 of 30 with this run (pclk_stand_reset.rst).
+
 Not covered
 -----------
 

@@ -37,3 +37,40 @@ The two failures are the two known open items, and no other:
   description (bist_fault.rst gives the reason for each). A release needs 26.
 
 The kit's extra DRC rules are not run at a release of this size (a note of the drc check).
+
+Release run on 635cf6d
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit 635cf6d (the bench's case of a configuration
+write while ``pclk`` stands through a reset, pclk_stand_reset.rst; layout of f31f055 up to
+date, so sign-off, the project's own checks, the antenna probe and the hand-off views ran; 34
+min 17 s at eight threads)::
+
+    PASS  bench        17 of 17 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 300 s
+    PASS  gatesim      24 of 24 items passed, 1211 s
+    PASS  mutants      2 of 2 items passed, 1382 s
+            pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+            pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+            note: survivor 1 (all): rtl/pem_bist_collar.v:129: ...
+            note: survivor 9 (all): rtl/pem_linker_labels.v:113: ...
+            note: survivor 25 (all): rtl/pem_clock_reset.v:69: ...
+            note: survivor 28 (all): rtl/pem_row_counter.v:34: ...
+    FAIL  routing      5 of 6 items passed, 848 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  lvs          24 of 24 items passed, 1632 s
+    PASS  drc          3 of 3 items passed, 1879 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pem_chip (not signed off): 29 passed; failed: routing; not applicable: frozen,
+    rebuilt, levels, faults
+
+The mutant bar is met at a release by the design's bench alone. The one failure is routing's
+top-layer item, the ``tool:`` row of ``signoff/pending``: it counts the 43 signal pads' port
+pins on the bond pads' TopMetal2. The project's signal-layer check in the same run found no
+signal wire or via above Metal5. Every figure of ``runs/signoff.csv`` is unchanged (record 17 of
+17): setup +0.44017 ns, hold +0.10164 ns, 78.651 mW, IR drop 0.31%. Coverage by the design's
+bench alone is 98.96% of lines and 98.08% of branches. The twelve bench runs took 31.9 s
+(``rtl_simulation_s``) beside the other checks. The project's checks passed (insertion
+3.115 ns, skew 0.470 ns, hold cells 1.75%, signal layers, 8 chains, 22,850 four-state samples,
+the memory fault run on the final netlist, antenna probe 0 markers in 1,855 s), and each
+self-test failed on its damaged input.

@@ -218,3 +218,23 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; no signal shape above Metal5
      - 1,090,786 um2
      - signal_layers.rst
+   * - Bench case of a write while pclk stands through a reset; mutants and coverage
+     - 635cf6d
+     - ``--only lock,design,bench,coverage,mutants``; mutants 26 of 30 by the design's bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pclk_stand_reset.rst
+   * - Release run with the own checks (``make signoff SIGNOFF_FLAGS=--release``)
+     - 635cf6d
+     - release bars on the layout of f31f055; only routing's top-layer item (``tool:``) fails
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - release_run.rst

@@ -11,24 +11,23 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 
 ![Placed layout](runs/layout.png)
 
-The design is **not signed off**. The latest whole sign-off run (`make signoff` on commit
-f0dc6d5, with the project's own checks and the antenna probe of the GDS; the same figures as on
-f4bb038 and 5796159, [runs/signal_layers.rst](runs/signal_layers.rst),
-[runs/antenna_strict.rst](runs/antenna_strict.rst), and from an empty build folder on dc179ac)
-ends `SIGNOFF OPEN`: 29 checks pass,
-among them timing in all five modes at all three corners, electrical, DRC, LVS, IR drop, gate
-simulation of the synthesized and the final netlist, equivalence, coverage, mutants and the
-record of figures (17 of 17 against `runs/signoff.csv`). One item stays open, in
-`signoff/pending`, as a fault of the sign-off command (a `tool:` row): routing's top-layer item
-counts port pins, and a chip's ports are its bond pads, which the kit draws on TopMetal2, so the
-item fails on any chip with a pad ring whatever the limit. The project's own signal-layer check
-(`make signal-layers`) stands in for it: no signal wire or via above Metal5, and the 43 port pins
-above it all on bond pads of their own nets. The mutant bar is met with the memory fault run
-counted as a second bench (26 of 30); sign-off does not count that bench at a release, where
-the design's bench alone gives 25 of 30, one short. A release run (`signoff run --release` on
-commit c1ca09d, [runs/release_run.rst](runs/release_run.rst)) ends `SIGNOFF FAIL` on exactly
-these two items, routing's top layer and the mutants (25 of 30), with the 28 other checks
-passing. The first whole run
+The design is **not signed off**. The latest whole sign-off is a release run (`make signoff
+SIGNOFF_FLAGS=--release` on commit 635cf6d, with the project's own checks, the antenna probe of
+the GDS and the hand-off views; [runs/release_run.rst](runs/release_run.rst)). It ends
+`SIGNOFF FAIL` on one item alone: 29 checks pass at the release bars, among them timing in all
+five modes at all three corners, electrical, DRC, LVS, IR drop, gate simulation of the
+synthesized and the final netlist, equivalence, coverage, mutants by the design's bench alone
+(26 of 30, the bar) and the record of figures (17 of 17 against `runs/signoff.csv`). The failing
+item stands in `signoff/pending` as a fault of the sign-off command (a `tool:` row): routing's
+top-layer item counts port pins, and a chip's ports are its bond pads, which the kit draws on
+TopMetal2, so the item fails on any chip with a pad ring whatever the limit. The project's own
+signal-layer check (`make signal-layers`) stands in for it: no signal wire or via above Metal5,
+and the 43 port pins above it all on bond pads of their own nets. The earlier whole runs without
+`--release` (f0dc6d5, f4bb038, 5796159, [runs/signal_layers.rst](runs/signal_layers.rst)) ended
+`SIGNOFF OPEN` with that item as the only open one, and an earlier release run (c1ca09d) failed on
+it and on the mutants, one short at 25 of 30 until the bench gained the case of a configuration
+write while `pclk` stands through a reset ([runs/pclk_stand_reset.rst](runs/pclk_stand_reset.rst)).
+The first whole run
 ([runs/signoff_first.rst](runs/signoff_first.rst), commit 9491f5a) and a rebuild of everything
 from a clean checkout of commit 0868145 ([runs/rebuild_clean.rst](runs/rebuild_clean.rst)) gave
 the same layout byte for byte and the same verdict, and a third rebuild from a clean checkout of
@@ -40,33 +39,33 @@ gives each target against the latest measurement, the run that made it and the c
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | whole sign-off, bench `workload` | f0dc6d5 | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | whole sign-off, bench `mbist` | f0dc6d5 | met |
-| Bench runs on RTL | all pass | 12 of 12 | whole sign-off | f0dc6d5 | met |
-| Bench run time, all runs | under 40 s | 29.1 s and 36.4 s alone at one job (`--only lock,design,bench -j 1`, two runs); 45.2 s (`rtl_simulation_s`) in the whole run, beside the other checks | `signoff --only bench`; whole sign-off | f0dc6d5 | met alone; over in the whole run |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | whole sign-off | f0dc6d5 | met |
-| Line and branch coverage | 90% | 99.07% / 98.22% (99.0% / 98.1% by the design's bench alone) | whole sign-off | f0dc6d5 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 with the fault bench; 25 of 30 by the design's bench alone, which binds at a release | whole sign-off; release run | f0dc6d5; c1ca09d | met; fails at a release (one short) |
-| Mutants, control | 14 of 20 | 18 of 20 | whole sign-off | f0dc6d5 | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | whole sign-off (`synth_cells`) | f0dc6d5 | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | 635cf6d | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | 635cf6d | met |
+| Bench runs on RTL | all pass | 12 of 12 | release run | 635cf6d | met |
+| Bench run time, all runs | under 40 s | 33.2 s and 27.1 s alone at one job (`--only lock,design,bench -j 1`, two runs); 31.9 s (`rtl_simulation_s`) in the release run, beside the other checks; 45.2 s in the whole run on f0dc6d5 | `signoff --only bench`; release run; whole sign-off | 635cf6d; f0dc6d5 | met on 635cf6d; depends on the machine's load |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 635cf6d | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (whole run) | release run; whole sign-off | 635cf6d; f0dc6d5 | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30 with the memory fault run, `--only ...,mutants`) | release run; [record](runs/pclk_stand_reset.rst) | 635cf6d | met |
+| Mutants, control | 14 of 20 | 18 of 20 | release run | 635cf6d | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | release run (`synth_cells`) | 635cf6d | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | whole sign-off | f0dc6d5 | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | whole sign-off | f0dc6d5 | met |
-| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | whole sign-off | f0dc6d5 | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | whole sign-off | f0dc6d5 | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | f0dc6d5 | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | f0dc6d5 | met |
-| Hold-cell share | < 8% | 1.75% | `make hold-share` | f0dc6d5 | met |
-| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | f0dc6d5 | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | f0dc6d5 | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | f0dc6d5 | met |
-| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | f0dc6d5 | met |
-| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | whole sign-off | f0dc6d5 | met |
+| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | release run | 635cf6d | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | release run | 635cf6d | met |
+| Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | release run | 635cf6d | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | release run | 635cf6d | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 635cf6d | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 635cf6d | met |
+| Hold-cell share | < 8% | 1.75% | `make hold-share` | 635cf6d | met |
+| Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 635cf6d | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 635cf6d | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 635cf6d | met |
+| Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 635cf6d | met |
+| Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | release run | 635cf6d | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
-| Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of the layout of f31f055 ([record](runs/antenna_strict.rst)) | f0dc6d5 | met |
-| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (1,617,996 shapes and vias decoded); 43 port pins above it, all on bond pads of their own nets ([record](runs/signal_layers.rst)) | `make signal-layers`; whole sign-off | f0dc6d5 | met by the own check; sign-off's item open (`tool:`, it counts the bond pads' port pins) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | whole sign-off | f0dc6d5 | met |
-| LVS | clean | 24 of 24 items | whole sign-off | f0dc6d5 | met |
+| Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of the layout of f31f055 ([record](runs/antenna_strict.rst)) | 635cf6d | met |
+| Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (1,617,996 shapes and vias decoded); 43 port pins above it, all on bond pads of their own nets ([record](runs/signal_layers.rst)) | `make signal-layers`; release run | 635cf6d | met by the own check; sign-off's item fails (`tool:`, it counts the bond pads' port pins) |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | release run | 635cf6d | met |
+| LVS | clean | 24 of 24 items | release run | 635cf6d | met |
 
 ## Hand-off
 
@@ -84,16 +83,19 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   a routed setup round, which chased a miss that only the router's extraction of the port nets
   showed, had shortened some of those chains (setup +0.54 ns then). The flow now lumps those
   nets, its reports agree with sign-off, and that round no longer runs
-  ([record](runs/port_nets.rst))..
+  ([record](runs/port_nets.rst)).
 - Global routing used the adjusted capacity beyond its limit on 274 gcell edges (none past the
   real capacity), at the west end of record tiles 4 and 5.
-- The mutant bar is met only with the memory fault run, which sign-off runs as a second bench
-  and counts for mutants and coverage but not at a release. The design's bench may not reach
-  inside the design, so it cannot hold a memory bit, and alone it catches 25 of 30 (bar 26): it
-  misses survivor 1, a fail flag that does not hold, which only a faulty memory shows. The four
-  other survivors change nothing that the pins show ([record](runs/bist_fault.rst)).
-- The bench's run time is at its bound and depends on the machine's load. On commit f0dc6d5 the
-  twelve runs took 29.1 s and 36.4 s alone at one job, and 45.2 s inside the whole sign-off run,
+- The mutant draw leaves four survivors at a release (26 of 30, the bar). The design's bench may
+  not reach inside the design, so it cannot hold a memory bit, and misses survivor 1, a fail
+  flag that does not hold, which only a faulty memory shows; the memory fault run, a second
+  sign-off bench that does not count at a release, catches it. Survivors 9, 25 and 28 change
+  nothing that the pins show under the interface description ([record](runs/bist_fault.rst),
+  [record](runs/pclk_stand_reset.rst)).
+- The bench's run time is near its bound and depends on the machine's load. On commit 635cf6d
+  the twelve runs took 33.2 s and 27.1 s alone at one job and 31.9 s inside the release run, and
+  51 s in a run with coverage and mutants beside it at eight jobs. On commit f0dc6d5 they took
+  29.1 s and 36.4 s alone at one job, and 45.2 s inside the whole sign-off run,
   beside the other checks (before that commit: 42.1 s and 48.4 s alone and 52.6 s in the whole
   run of f4bb038 on the same day; 31.9 to 39.8 s on earlier days). Commit f0dc6d5 has the sensor
   drive its pins at the falling edge of pclk instead of through three delayed assignments a
@@ -129,7 +131,7 @@ sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc1
 sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
 on the GDS without credit for a diode that only a higher layer joins, about half an hour on one
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
-from a clean checkout, 79 on dc179ac on a replaced machine; 51 to 72 when the layout is built); `SIGNOFF_FLAGS=--record` renews
+from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
 `make handoff`, `make signal-layers`.
 
