@@ -85,3 +85,15 @@ return, within the window that the reference model allows; 25 acts only in scan 
 RTL bench cannot see since the chains are inserted in the layout (the project's scan shift
 simulation runs on the netlist); 28 opens the suppression window in cycles whose results no
 column beat takes.
+
+The two survivors of the control draw (18 of 20, bar 14), by reading the RTL and one run:
+
+- 91 inverts the sequencer's ``ENTER`` match in the logic of ``port`` alone. ``port`` then
+  clears in every state but ``RUN`` and ``ENTER`` instead of in ``ENTER``, and in ``RUN`` it
+  follows the March as before; ``port`` reaches the memories only through ``bist_port`` in
+  ``RUN``. The mutant's own build, run ``+test=mbist +signoff_mutant=91``, passed with every run
+  a whole March (20,527 to 20,558 cycles). We found no input that shows it.
+- 92 removes the saturation of ``RECORDS``. Showing it needs 65,536 records since the last
+  clear, at least 524,288 ``pclk`` cycles at one record every eight cycles, about a sixth of the
+  bench's 40 s budget on this machine; the bench does not test it, and the saturation of the
+  16-bit counters stands untested.
