@@ -94,6 +94,6 @@ The two survivors of the control draw (18 of 20, bar 14), by reading the RTL and
   ``RUN``. The mutant's own build, run ``+test=mbist +signoff_mutant=91``, passed with every run
   a whole March (20,527 to 20,558 cycles). We found no input that shows it.
 - 92 removes the saturation of ``RECORDS``. Showing it needs 65,536 records since the last
-  clear, at least 524,288 ``pclk`` cycles at one record every eight cycles, about a sixth of the
-  bench's 40 s budget on this machine; the bench does not test it, and the saturation of the
-  16-bit counters stands untested.
+  clear, at least 524,288 ``pclk`` cycles at one record every eight cycles, some 3 to 5 s of the
+  bench's 40 s budget at this machine's 100,000 to 200,000 cycles a second. The bench does not
+  test it, and no bench run drives any of the 16-bit counters to saturation.

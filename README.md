@@ -92,6 +92,9 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   sign-off bench that does not count at a release, catches it. Survivors 9, 25 and 28 change
   nothing that the pins show under the interface description ([record](runs/bist_fault.rst),
   [record](runs/pclk_stand_reset.rst)).
+- No bench run drives a 16-bit counter (`IGNORED` to `RECORDS`) to its saturation at 0xFFFF;
+  control mutant 92, which removes the saturation of `RECORDS`, survives for that reason
+  ([record](runs/pclk_stand_reset.rst)).
 - The bench's run time is near its bound and depends on the machine's load. On commit 635cf6d
   the twelve runs took 33.2 s and 27.1 s alone at one job and 31.9 s inside the release run, and
   51 s in a run with coverage and mutants beside it at eight jobs. On commit f0dc6d5 they took
