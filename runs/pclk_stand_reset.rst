@@ -66,7 +66,8 @@ A build of the bench by hand with the one mutation, beside one of the unchanged 
             note: survivor 28 (all): ...
 
 By the design's bench alone the draw is 26 of 30, which meets the bar of 26 that binds at a
-release; with the memory fault run, which also catches survivor 1, it is 27 of 30.
+release; with the memory fault run, which also catches survivor 1, it is 27 of 30 (90.0%), and
+coverage with both benches 99.07% of lines and 98.22% of branches (``report.json`` of the run).
 
 The twelve bench runs took 33.2 s and 27.1 s in two runs of ``--only lock,design,bench -j 1``
 on 635cf6d (``rtl_simulation_s``); ``clock_stops`` took 1.1 s to 2.2 s of them. In the run with

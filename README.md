@@ -44,8 +44,8 @@ gives each target against the latest measurement, the run that made it and the c
 | Bench runs on RTL | all pass | 12 of 12 | release run | 635cf6d | met |
 | Bench run time, all runs | under 40 s | 33.2 s and 27.1 s alone at one job (`--only lock,design,bench -j 1`, two runs); 31.9 s (`rtl_simulation_s`) in the release run, beside the other checks; 45.2 s in the whole run on f0dc6d5 | `signoff --only bench`; release run; whole sign-off | 635cf6d; f0dc6d5 | met on 635cf6d; depends on the machine's load |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 635cf6d | met |
-| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (whole run) | release run; whole sign-off | 635cf6d; f0dc6d5 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30 with the memory fault run, `--only ...,mutants`) | release run; [record](runs/pclk_stand_reset.rst) | 635cf6d | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`) | release run; [record](runs/pclk_stand_reset.rst) | 635cf6d | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`) | release run; [record](runs/pclk_stand_reset.rst) | 635cf6d | met |
 | Mutants, control | 14 of 20 | 18 of 20 | release run | 635cf6d | met |
 | Cells | about 30,000 (plan) | 53,709 at 12 lanes | release run (`synth_cells`) | 635cf6d | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
