@@ -304,13 +304,17 @@ class Frame:
 
 
 class Case:
-    def __init__(self, name, description, low, high, frames, checks=None):
+    def __init__(self, name, description, low, high, frames, checks=None, max_rows=96, counts=False):
         self.name = name
         self.description = description
         self.low = low
         self.high = high
         self.frames = frames
         self.checks = checks or []
+        # Frames of the long run may be taller than the bench's; counts=True adds the file of
+        # the model's per-frame unlabeled edge pixels, which the long run checks UNLABELED against.
+        self.max_rows = max_rows
+        self.counts = counts
 
 
 def hits(result, name):
@@ -679,8 +683,59 @@ def close_burst_case():
                 low, high, frames, [closes])
 
 
+def saturation_case():
+    """Frames for the long run, which drives the 16-bit counts to their saturation."""
+    low, high = 200, 600
+    frames = []
+
+    # Bright horizontal bands of period 6 joined by a bar at their left end: one contour with
+    # about 345 edge pixels a row and at most one union a row.
+    height = 208
+    rows = np.arange(height)
+    canvas = Canvas(height)
+    bands = ((rows // 3) % 2 == 1) & (rows >= 4) & (rows < height - 4)
+    canvas.values[bands, 16:1016] = 700.0
+    canvas.values[4:height - 4, 8:16] = 700.0
+    frames.append(Frame(canvas.pixels()))
+
+    # Discs of radius 1.5 every 5 columns, each column of discs 7 rows apart and 3 rows below
+    # the column on its left, so that about 29 reported contours close on every row.
+    height = 96
+    canvas = Canvas(height)
+    for index in range((WIDTH - 12) // 5):
+        y = 4 + (index * 3) % 7
+        while y < height - 4:
+            draw(canvas, disc(6 + 5 * index + 2.5, y + 0.5, 1.5, 800))
+            y += 7
+    frames.append(Frame(canvas.pixels()))
+
+    # Teeth with an edge at every odd column from the first row: 256 of them take every label
+    # and the edge pixels of the rest are left unlabeled on every row (flags only).
+    canvas = Canvas(height, COMB_LEVEL)
+    draw(canvas, comb_block(8, 1008, 0, height - 1, height))
+    frames.append(Frame(canvas.pixels()))
+
+    def saturates(results):
+        edge, flood, comb = results
+        assert len(edge.records) == 1 and int(edge.edges.edge.sum()) > model.EDGE_COUNT_MAX
+        assert edge.records[0]["count"] == model.EDGE_COUNT_MAX and edge.flags == 0
+        assert flood.flags == 0 and not flood.flags_only and len(flood.records) >= 2048
+        assert max(closes_per_line(flood).values()) <= 32
+        assert max(row.unions + row.new_labels for row in flood.trace.rows) <= 64
+        assert comb.flags == model.FLAG_LABEL_EXHAUSTED and comb.trace.unlabeled >= 16384
+        assert comb.trace.unlabeled == comb.trace_late.unlabeled
+
+    return Case("saturation",
+                "Long run only: one contour of more than 65,535 edge pixels; a frame of small discs that "
+                "closes about 29 reported contours a row, sent until RECORDS and DROPPED saturate; teeth "
+                "that exhaust the labels and leave edge pixels unlabeled on every row, sent until UNLABELED "
+                "saturates.",
+                low, high, frames, [saturates], max_rows=256, counts=True)
+
+
 CASES = [workload_case, particles_case, union_shapes_case, merge_burst_case, record_reads_case, fiber_case,
-         frame_border_case, diagonal_offset_case, merge_overrun_case, label_exhaustion_case, close_burst_case]
+         frame_border_case, diagonal_offset_case, merge_overrun_case, label_exhaustion_case, close_burst_case,
+         saturation_case]
 
 
 # OUTPUT
@@ -734,7 +789,7 @@ def write_case(case, results, folder, lanes):
 
     config = [len(case.frames), case.low, case.high, len(words), len(pixels)]
     for frame in case.frames:
-        assert 16 <= frame.pixels.shape[0] <= 96 and frame.pixels.shape[1] == WIDTH
+        assert 16 <= frame.pixels.shape[0] <= case.max_rows and frame.pixels.shape[1] == WIDTH
         config.extend([frame.pixels.shape[0], frame.blanking, frame.horizontal])
 
     # Compare mode per frame: 0 every word, 1 header and trailer flags only,
@@ -756,6 +811,13 @@ def write_case(case, results, folder, lanes):
     with open(base + ".exp.hex", "w") as handle:
         handle.write(header)
         handle.write("".join("%04x\n" % value for value in words))
+
+    if case.counts:
+        for result in results:
+            assert result.trace.unlabeled == result.trace_late.unlabeled
+        with open(base + ".unl.hex", "w") as handle:
+            handle.write(header)
+            handle.write("".join("%08x\n" % result.trace.unlabeled for result in results))
 
     figures = [frame_figures(result) for result in results]
     lines = [

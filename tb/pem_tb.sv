@@ -108,7 +108,7 @@ module pem_tb;
     $display("[%0t] run %s, pclk period %0.3f ns", $time, test_name, pclk_period_ns);
     test_chosen = 1'b1;
     if (!(test_name inside {"workload", "mbist", "regs", "tap", "backpressure", "resets", "review_linking",
-                            "review_frames", "bist_stream", "particles", "flags", "clock_stops"})) begin
+                            "review_frames", "bist_stream", "particles", "flags", "clock_stops", "saturation"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -206,6 +206,15 @@ module pem_tb;
     wait (test_chosen);
     if (test_name == "clock_stops") begin
       test_clock_stops();
+      finish_run();
+    end
+  end
+
+  // The long run, outside the bench's list of runs (make long-bench).
+  initial begin
+    wait (test_chosen);
+    if (test_name == "saturation") begin
+      test_saturation();
       finish_run();
     end
   end

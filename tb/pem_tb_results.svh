@@ -17,12 +17,16 @@
     end
   end
 
+  // A fixed level is set half a nanosecond after the random host's last
+  // update, which lands 1 ns after the edge and would otherwise win.
   task automatic set_ready(input int mode);
     @(posedge rclk);
     #1;
     ready_mode = mode;
-    if (mode != READY_RANDOM)
+    if (mode != READY_RANDOM) begin
+      #0.5;
       res_ready = (mode == READY_ALWAYS);
+    end
   endtask
 
   // RECEIVED FRAMES
@@ -94,6 +98,16 @@
       end
     end
   end
+
+  // Empties the log of received frames between two frames, for runs that
+  // receive more frames or records than the log holds.
+  function automatic void rx_restart();
+    if (parse_state != PARSE_HEADER)
+      framing_error("the log was emptied inside a frame");
+    rx_frames = 0;
+    rx_record_total = 0;
+    rx_current_first = 0;
+  endfunction
 
   function automatic void framing_error(input string message);
     rx_framing_errors++;

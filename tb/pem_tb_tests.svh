@@ -1551,3 +1551,178 @@
 
     check_stream_health();
   endtask
+
+  // SATURATION (LONG RUN)
+  // Drives every 16-bit count that a run can reach in about a minute to its
+  // saturation and past it: IGNORED, RECORDS, DROPPED, UNLABELED and a
+  // record's edge count. Each counter is read after every step, so it must
+  // show the exact count up to 65,535 and then hold there. FRAMES is checked
+  // exactly on the way but not saturated: 65,536 accepted frames need at
+  // least 65,536 x 7,936 cycles. The run is not one of the bench's runs (it
+  // takes minutes), and make long-bench runs it.
+  localparam int SAT_EDGE_FRAME = 0;
+  localparam int SAT_FLOOD_FRAME = 1;
+  localparam int SAT_COMB_FRAME = 2;
+  localparam int COUNT_MAX = 65535;
+
+  logic [31:0] case_unlabeled [0:FRAME_LIMIT];
+
+  function automatic int saturated(input longint count);
+    return (count > COUNT_MAX) ? COUNT_MAX : int'(count);
+  endfunction
+
+  // Sends one frame of the loaded case, waits for its trailer and compares
+  // it, then empties the log. Returns the records that the frame dropped.
+  task automatic saturation_frame(input int frame, input int mode, output int dropped);
+    sensor_frame(frame, frame_vblank[frame]);
+    wait_frames(1, 2000.0);
+    dropped = compare_frame(0, frame, frames_accepted, mode);
+    frames_accepted++;
+    wait_stream_quiet(50, 2000.0);
+    rx_restart();
+  endtask
+
+  task automatic test_saturation();
+    logic [15:0] data;
+    longint      ignored;
+    longint      sent;
+    longint      dropped_total;
+    longint      unlabeled;
+    int          frames;
+    int          dropped;
+    int          flood_records;
+    int          ignored_steps [4];
+    watchdog_ns = 200.0e6;
+    ignored_steps = '{COUNT_MAX - 1, COUNT_MAX, COUNT_MAX + 1, COUNT_MAX + 5};
+    power_up();
+    if (!load_case("saturation"))
+      return;
+    for (int f = 0; f <= FRAME_LIMIT; f++)
+      case_unlabeled[f] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/", case_name, ".unl.hex"}, case_unlabeled);
+    if (case_unlabeled[case_frames - 1] == 32'hFFFF_FFFF || case_unlabeled[case_frames] != 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s: the unlabeled counts file does not hold %0d entries", case_name, case_frames));
+      return;
+    end
+    configure_thresholds(case_t_lo, case_t_hi);
+    flood_records = expected_record_count[SAT_FLOOD_FRAME];
+    check(flood_records >= 2048, $sformatf("the disc frame holds %0d records", flood_records));
+    check(case_unlabeled[SAT_COMB_FRAME] >= 16384,
+          $sformatf("the teeth frame leaves %0d edge pixels unlabeled", case_unlabeled[SAT_COMB_FRAME]));
+
+    // EDGE COUNT
+    // One contour of more than 65,535 edge pixels: its record, compared word
+    // for word with the model's, carries the saturated count.
+    clear_counters();
+    saturation_frame(SAT_EDGE_FRAME, COMPARE_EXACT, dropped);
+    check_value("edge count of the model's one contour", expected_records[expected_record_first[SAT_EDGE_FRAME]][15:0],
+                16'hFFFF);
+    check_counters(1, 1, 0, 0);
+
+    if (checks_failed > 0)
+      return;
+
+    // IGNORED
+    // CTRL.enable low: every rise of pix_fv is an ignored frame.
+    spi_write(REG_CTRL, 16'h0000);
+    wait_sclk(SETTLE_SCLK);
+    clear_counters();
+    spi_write(REG_CTRL, 16'h0000);
+    wait_sclk(SETTLE_SCLK);
+    ignored = 0;
+    for (int step = 0; step < 4; step++) begin
+      while (ignored < ignored_steps[step]) begin
+        @(negedge pclk);
+        pix_fv <= 1'b1;
+        @(negedge pclk);
+        @(negedge pclk);
+        pix_fv <= 1'b0;
+        @(negedge pclk);
+        ignored++;
+      end
+      wait_pclk(8);
+      check_counter($sformatf("IGNORED after %0d ignored frames", ignored), REG_IGNORED, 16'(saturated(ignored)));
+    end
+    check_register("STICKY after the ignored frames", REG_STICKY, STICKY_IGNORED);
+    check_register("FRAMES after the ignored frames", REG_FRAMES, 16'h0000);
+    spi_write(REG_STICKY, 16'hFFFF);
+    spi_write(REG_CTRL, 16'h0001);
+    clear_counters();
+    check_counter("IGNORED after a clear", REG_IGNORED, 16'h0000);
+
+    if (checks_failed > 0)
+      return;
+
+    // RECORDS
+    // The disc frame with a ready host until the records sent pass 65,535.
+    sent = 0;
+    frames = 0;
+    while (sent <= COUNT_MAX + flood_records) begin
+      saturation_frame(SAT_FLOOD_FRAME, COMPARE_EXACT, dropped);
+      sent += flood_records;
+      frames++;
+      check_counter($sformatf("RECORDS after %0d records sent", sent), REG_RECORDS, 16'(saturated(sent)));
+      if (checks_failed > 0)
+        break;
+    end
+    check_counters(frames, COUNT_MAX, 0, 0);
+    check_register("STICKY after the sent records", REG_STICKY, 16'h0000);
+
+    if (checks_failed > 0)
+      return;
+
+    // DROPPED
+    // The same frame with res_ready high in about 2% of the rclk cycles:
+    // most records are dropped, headers and trailers never.
+    clear_counters();
+    sent = 0;
+    dropped_total = 0;
+    frames = 0;
+    set_ready(READY_RANDOM);
+    ready_percent = 2;
+    while (dropped_total <= COUNT_MAX + flood_records) begin
+      saturation_frame(SAT_FLOOD_FRAME, COMPARE_DROPS, dropped);
+      dropped_total += dropped;
+      sent += flood_records - dropped;
+      frames++;
+      check_counter($sformatf("DROPPED after %0d records dropped", dropped_total), REG_DROPPED,
+                    16'(saturated(dropped_total)));
+      check_register($sformatf("RECORDS after %0d records sent", sent), REG_RECORDS, 16'(saturated(sent)));
+      if (checks_failed > 0 || dropped == 0)
+        break;
+    end
+    set_ready(READY_ALWAYS);
+    check_register("FRAMES after the dropping frames", REG_FRAMES, 16'(frames));
+    check_register("IGNORED after the dropping frames", REG_IGNORED, 16'h0000);
+    check_register("STICKY after the dropped records", REG_STICKY, STICKY_DROPPED);
+    spi_write(REG_STICKY, 16'hFFFF);
+
+    if (checks_failed > 0)
+      return;
+
+    // UNLABELED
+    // Teeth that take every label: the model's count of unlabeled edge
+    // pixels per frame, added up until it passes 65,535.
+    clear_counters();
+    unlabeled = 0;
+    frames = 0;
+    while (unlabeled <= COUNT_MAX + case_unlabeled[SAT_COMB_FRAME]) begin
+      saturation_frame(SAT_COMB_FRAME, COMPARE_FLAGS, dropped);
+      unlabeled += case_unlabeled[SAT_COMB_FRAME];
+      frames++;
+      check_counter($sformatf("UNLABELED after %0d unlabeled edge pixels", unlabeled), REG_UNLABELED,
+                    16'(saturated(unlabeled)));
+      if (checks_failed > 0)
+        break;
+    end
+    check_register("FRAMES after the teeth frames", REG_FRAMES, 16'(frames));
+    // The first row of teeth allocates 256 labels, four times the 64 label
+    // changes within which the plan bounds a line's work, so the line
+    // overrun flag may be set beside the exhaustion flag.
+    spi_read(REG_STICKY, data);
+    check((data & ~STICKY_LINE_OVERRUN) == STICKY_EXHAUSTED,
+          $sformatf("STICKY 0x%04h after the teeth frames holds label exhaustion and at most line overrun", data));
+    spi_write(REG_STICKY, 16'hFFFF);
+    check_labels_free();
+    check_stream_health();
+  endtask
