@@ -91,3 +91,44 @@ bist-fault-rtl-selftest:
 	@echo "BIST fault self-test: the RTL with a fail flag that does not hold fails"
 
 .PHONY: bist-fault bist-fault-selftest bist-fault-rtl bist-fault-rtl-selftest
+
+# LONG RUN
+# The bench's saturation run (+test=saturation) drives the 16-bit counts past 65,535 and takes
+# minutes, so it stands outside the bench's list of runs. It is built from the RTL with the
+# simulator's compiled mode and the kit's memory and pad models. The self-test removes the
+# saturation of the RECORDS count in a copy of the RTL and must see the run fail.
+LONG_DIR := build/long_bench
+LONG_DAMAGED_DIR := build/long_bench_damaged
+LONG_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --build -j $(NUM_THREADS) \
+  --top-module pem_tb -o long_bench --x-initial unique --x-assign unique -Itb -Irtl
+LONG_PLUSARGS := +test=saturation +period_ns=10 +verilator+seed+1
+LONG_COUNT_LINE := rp_record_sent & ~&record_count
+LONG_DAMAGED_RTL := $(patsubst rtl/pem_spi_status.v,$(LONG_DAMAGED_DIR)/pem_spi_status.v,$(RTL_FILES))
+
+# $(call long_bench,FOLDER,RTL FILES): builds the bench in FOLDER and runs the saturation run.
+define long_bench
+	rm -rf $(1)/obj && mkdir -p $(1)
+	$(SIM) verilate $(LONG_FLAGS) --Mdir $(1)/obj $(NETLIST_MODELS) $(2) tb/pem_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/long_bench $(LONG_PLUSARGS) > $(1)/run.log 2>&1 || true
+endef
+
+long-bench:
+	$(call long_bench,$(LONG_DIR),$(RTL_FILES))
+	@grep -E "edge count|IGNORED after 655|RECORDS after 6[0-9]{4} |DROPPED after 6[0-9]{4} |UNLABELED after|FAIL|checks passed" \
+	  $(LONG_DIR)/run.log || true
+	@grep -q "^BENCH PASS" $(LONG_DIR)/run.log || { tail -20 $(LONG_DIR)/run.log; echo "LONG BENCH FAIL"; exit 1; }
+	@echo "LONG BENCH PASS"
+
+long-bench-selftest:
+	@mkdir -p $(LONG_DAMAGED_DIR)
+	grep -q '$(LONG_COUNT_LINE)' rtl/pem_spi_status.v
+	sed 's/$(LONG_COUNT_LINE)/rp_record_sent/' rtl/pem_spi_status.v > $(LONG_DAMAGED_DIR)/pem_spi_status.v
+	! grep -q '$(LONG_COUNT_LINE)' $(LONG_DAMAGED_DIR)/pem_spi_status.v
+	$(call long_bench,$(LONG_DAMAGED_DIR),$(LONG_DAMAGED_RTL))
+	grep -q "^BENCH FAIL" $(LONG_DAMAGED_DIR)/run.log
+	grep -m 1 "FAIL: RECORDS after" $(LONG_DAMAGED_DIR)/run.log
+	@echo "long bench self-test: the RTL whose RECORDS count wraps fails"
+
+.PHONY: long-bench long-bench-selftest
