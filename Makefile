@@ -22,7 +22,7 @@ include tools/tools.mk
 -include tools/checks.mk
 
 help:
-	@echo "make synth | place | ci | check | check-selftest | early | equiv-synth | equiv-placed | signoff | antenna-probe"
+	@echo "make synth | place | ci | check | check-selftest | early | equiv-synth | equiv-placed | signoff | antenna-probe | long-bench"
 
 # SYNTHESIS
 synth: $(SYNTH_OUT_DIR)/$(TOP).v
@@ -60,8 +60,8 @@ check-cases:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CI_STEPS := lock-design-bench check-cases bist-fault-rtl bist-fault-rtl-selftest antenna-probe-selftest place check \
-  check-selftest equiv-placed early
+CI_STEPS := lock-design-bench check-cases bist-fault-rtl bist-fault-rtl-selftest long-bench antenna-probe-selftest place \
+  check check-selftest equiv-placed early
 
 ci:
 	@failed=""; \
@@ -75,14 +75,14 @@ ci:
 # FULL RUN
 # The project's own checks cover what the sign-off command does not measure: insertion and
 # skew with the SRAM clock pins, the hold-cell share, the signal layers, the scan shift through every chain, the
-# four-state netlist run, the test-pin map, the self-test's fault detection and the antenna
-# probe of the GDS. Each runs once on a damaged input as well. The antenna probe takes about
+# four-state netlist run, the test-pin map, the self-test's fault detection, the bench's long run
+# of the counts' saturation and the antenna probe of the GDS. Each runs once on a damaged input as well. The antenna probe takes about
 # half an hour on one core, so it runs beside the others and its log is shown at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
 # hand-off views follow, from the same layout, whatever the verdict.
-OWN_CHECKS := clock-check hold-share signal-layers scan-shift x-check test-pin-map-check bist-fault
+OWN_CHECKS := clock-check hold-share signal-layers scan-shift x-check test-pin-map-check bist-fault long-bench
 OWN_SELFTESTS := clock-check-selftest hold-share-selftest signal-layers-selftest scan-shift-selftest x-check-selftest \
-  test-pin-map-selftest bist-fault-selftest antenna-probe-selftest
+  test-pin-map-selftest bist-fault-selftest long-bench-selftest antenna-probe-selftest
 ANTENNA_LOG := build/backend_scratch/antenna_probe.log
 
 signoff:
