@@ -98,3 +98,6 @@ The two survivors of the control draw (18 of 20, bar 14), by reading the RTL and
   clear, at least 524,288 ``pclk`` cycles at one record every eight cycles, some 3 to 5 s of the
   bench's 40 s budget at this machine's 100,000 to 200,000 cycles a second. The bench does not
   test it, and no bench run drives any of the 16-bit counters to saturation.
+  Later: the bench's long run, outside the bench's list of runs, drives every count that a run
+  can reach to its saturation and kills this mutant (The counts' saturation: the bench's long
+  run); sign-off's mutant step does not run it.

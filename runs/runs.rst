@@ -238,3 +238,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; no signal shape above Metal5
      - 1,090,786 um2
      - release_run.rst
+   * - The bench's long run of the counts' saturation (``make long-bench``); bench, coverage and mutants after its bench changes
+     - 4cda2f6
+     - RTL simulation; 588 checks pass; ``--only lock,design,bench,coverage,mutants``: 26 of 30 and 18 of 20, as before
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - counter_saturation.rst

@@ -59,6 +59,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 635cf6d | met |
 | Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 635cf6d | met |
 | Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 635cf6d | met |
+| Counts saturate at 0xFFFF (`IGNORED`, `RECORDS`, `DROPPED`, `UNLABELED`, edge count) | exact below, 0xFFFF past 65,535 | all five, read after every step; `FRAMES` exact, not saturated ([record](runs/counter_saturation.rst)) | `make long-bench` (588 checks) | 4cda2f6 | met; `FRAMES` untested at saturation |
 | Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 635cf6d | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | release run | 635cf6d | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
@@ -92,9 +93,11 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   sign-off bench that does not count at a release, catches it. Survivors 9, 25 and 28 change
   nothing that the pins show under the interface description ([record](runs/bist_fault.rst),
   [record](runs/pclk_stand_reset.rst)).
-- No bench run drives a 16-bit counter (`IGNORED` to `RECORDS`) to its saturation at 0xFFFF;
-  control mutant 92, which removes the saturation of `RECORDS`, survives for that reason
-  ([record](runs/pclk_stand_reset.rst)).
+- The saturation of the 16-bit counts is shown by the bench's long run (`make long-bench`, in CI
+  and `make signoff`), not by the bench's twelve runs, which cannot reach 65,536 records inside
+  their 40 s. Sign-off's mutant step runs only those twelve, so control mutant 92 (no saturation
+  of `RECORDS`) still survives there, though the long run kills it. `FRAMES` is not driven to
+  saturation at all: that needs some 520 million cycles ([record](runs/counter_saturation.rst)).
 - The bench's run time is near its bound and depends on the machine's load. On commit 635cf6d
   the twelve runs took 33.2 s and 27.1 s alone at one job and 31.9 s inside the release run, and
   51 s in a run with coverage and mutants beside it at eight jobs. On commit f0dc6d5 they took
@@ -121,7 +124,7 @@ The test command is
 
 It runs `signoff` on the lock, the design description, the testbench, coverage and mutants, checks
 the reference model's cases, runs the memory self-test with injected faults on the RTL, runs the
-flow through detailed placement, proves the placed netlist
+bench's long run of the counts' saturation (`make long-bench`), runs the flow through detailed placement, proves the placed netlist
 equal to the RTL, runs early sign-off on the placed layout in every mode, holds the placed
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a
@@ -136,7 +139,7 @@ on the GDS without credit for a diode that only a higher layer joins, about half
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
 from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
-`make handoff`, `make signal-layers`.
+`make handoff`, `make signal-layers`, `make long-bench`.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
