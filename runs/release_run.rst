@@ -74,3 +74,39 @@ bench alone is 98.96% of lines and 98.08% of branches. The twelve bench runs too
 3.115 ns, skew 0.470 ns, hold cells 1.75%, signal layers, 8 chains, 22,850 four-state samples,
 the memory fault run on the final netlist, antenna probe 0 markers in 1,855 s), and each
 self-test failed on its damaged input.
+
+Release run on 9dd16bc
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit 9dd16bc (the bench's long run of the counts'
+saturation and its self-test now among the project's checks, counter_saturation.rst; the bench's
+result host fixed; layout of f31f055 up to date; 54 min 16 s at eight threads)::
+
+    LONG BENCH PASS
+    long bench self-test: the RTL whose RECORDS count wraps fails
+    PASS  bench        17 of 17 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 229 s
+            pass lines: 98.959 % (at least 90), 1711 of 1729 covered
+            pass branches: 98.077 % (at least 90), 663 of 676 covered
+    PASS  mutants      2 of 2 items passed, 1667 s
+            note: survivor 1, 9, 25, 28 (all); survivor 91, 92 (control)
+    FAIL  routing      5 of 6 items passed, 808 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  drc          3 of 3 items passed, 1888 s
+    PASS  lvs          24 of 24 items passed, 2562 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pem_chip (not signed off): 29 passed; failed: routing; not applicable: frozen,
+    rebuilt, levels, faults
+    antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 2135 s
+
+The same verdict as on 635cf6d, with the same one failure (the ``tool:`` row) and every figure
+of ``runs/signoff.csv`` unchanged (record 17 of 17; setup +0.44017 ns, hold +0.10164 ns,
+78.651 mW, IR drop 0.31%). Mutants 26 of 30 (86.7%) and 18 of 20 (90%) by the design's bench,
+the same survivors: sign-off's mutant step runs the bench's twelve runs and not the long run,
+which kills 92. The twelve bench runs took 39.0 s (``rtl_simulation_s``), inside the 40 s
+bound by 1 s, with the antenna probe running beside them. The project's checks passed
+(insertion 3.115 ns, skew 0.470 ns, hold cells 1.75%, signal layers, 8 chains, 22,850
+four-state samples, the memory fault run, the long run), and each self-test failed on its
+damaged input. The edge count's saturation branch (``rtl/pem_descriptor_union.v:47``) is among
+the 13 branches that the bench leaves uncovered; the long run reaches it, but sign-off's
+coverage counts only the bench.
