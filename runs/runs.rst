@@ -248,3 +248,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - -
      - -
      - counter_saturation.rst
+   * - Release run with the own checks and the long run (``make signoff SIGNOFF_FLAGS=--release``)
+     - 9dd16bc
+     - release bars on the layout of f31f055; only routing's top-layer item (``tool:``) fails
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - release_run.rst
