@@ -108,7 +108,8 @@ module pem_tb;
     $display("[%0t] run %s, pclk period %0.3f ns", $time, test_name, pclk_period_ns);
     test_chosen = 1'b1;
     if (!(test_name inside {"workload", "mbist", "regs", "tap", "backpressure", "resets", "review_linking",
-                            "review_frames", "bist_stream", "particles", "flags", "clock_stops", "saturation"})) begin
+                            "review_frames", "bist_stream", "particles", "flags", "clock_stops", "saturation",
+                            "frame_count"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -215,6 +216,14 @@ module pem_tb;
     wait (test_chosen);
     if (test_name == "saturation") begin
       test_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "frame_count") begin
+      test_frame_count();
       finish_run();
     end
   end

@@ -1726,3 +1726,90 @@
     check_labels_free();
     check_stream_health();
   endtask
+
+  // FRAMES AT SATURATION (LONG RUN)
+  // FRAMES counts accepted frames, and reaching 65,535 takes 65,535 frames
+  // of at least three lines and the minimum vertical blanking each, some
+  // 505 million pclk cycles. Frames of three flat lines follow one another
+  // with exactly the minimum blanking of 4,096 cycles and a ready host, so
+  // every frame must also be accepted, none ignored. FRAMES is read at every
+  // 8,192nd frame and after 65,534, 65,535, 65,536 and 65,540: exact below
+  // 65,535 and 0xFFFF from then on. Every result frame is checked for its
+  // number, no records, no drops and no flags. The run is not one of the
+  // bench's runs (it takes over an hour), and make long-bench-frames runs it.
+  localparam int FRAME_COUNT_LINES = 3;
+  localparam int FRAME_COUNT_VBLANK = 4096;
+  localparam int FRAME_COUNT_BATCH = 128;
+
+  // Checks the result frames received since the log was last emptied, the
+  // first numbered first_number, then empties the log.
+  task automatic frame_count_receive(input int count, input int first_number);
+    int faults;
+    wait_frames(count, 2000.0);
+    wait_stream_quiet(50, 2000.0);
+    faults = 0;
+    for (int i = 0; i < rx_frames; i++) begin
+      if (rx_header[i] != {4'h8, 12'(first_number + i)} || rx_trailer[i][0] != {4'hF, 12'(first_number + i)}
+          || rx_trailer[i][1] != 16'h0000 || rx_trailer[i][2] != 16'h0000 || rx_trailer[i][3] != 16'h0000
+          || rx_record_count[i] != 0) begin
+        faults++;
+        if (faults <= 4)
+          $display("[%0t] frame %0d received as header %04h trailer %04h %04h %04h %04h, %0d records", $time,
+                   first_number + i, rx_header[i], rx_trailer[i][0], rx_trailer[i][1], rx_trailer[i][2],
+                   rx_trailer[i][3], rx_record_count[i]);
+      end
+    end
+    if (rx_frames != count || faults != 0)
+      fail($sformatf("frames %0d to %0d: %0d of %0d received, %0d with a wrong header or trailer", first_number,
+                     first_number + count - 1, rx_frames, count, faults));
+    rx_restart();
+  endtask
+
+  task automatic test_frame_count();
+    longint sent;
+    longint next_read;
+    int     batch;
+    int     batch_first;
+    int     final_steps [4];
+    int     step;
+    watchdog_ns = 6.0e9;
+    final_steps = '{COUNT_MAX - 1, COUNT_MAX, COUNT_MAX + 1, COUNT_MAX + 5};
+    power_up();
+    clear_counters();
+    check_counters(0, 0, 0, 0);
+    sent = 0;
+    step = 0;
+    next_read = 8192;
+    batch = 0;
+    batch_first = frames_accepted;
+    while (step < 4 && checks_failed == 0) begin
+      sensor_flat_frame(FRAME_COUNT_LINES, FRAME_COUNT_VBLANK, -1, LINE_PIXELS);
+      sent++;
+      batch++;
+      if (batch == FRAME_COUNT_BATCH) begin
+        frame_count_receive(batch, batch_first);
+        frames_accepted += batch;
+        batch_first = frames_accepted;
+        batch = 0;
+      end
+      if (sent == next_read && sent < final_steps[0]) begin
+        check_counter($sformatf("FRAMES after %0d frames", sent), REG_FRAMES, 16'(saturated(sent)));
+        next_read += 8192;
+      end
+      if (sent == final_steps[step]) begin
+        check_counter($sformatf("FRAMES after %0d frames", sent), REG_FRAMES, 16'(saturated(sent)));
+        step++;
+      end
+    end
+    if (batch > 0) begin
+      frame_count_receive(batch, batch_first);
+      frames_accepted += batch;
+    end
+    check_register("IGNORED after the frames", REG_IGNORED, 16'h0000);
+    check_register("RECORDS after the frames", REG_RECORDS, 16'h0000);
+    check_register("DROPPED after the frames", REG_DROPPED, 16'h0000);
+    check_register("STICKY after the frames", REG_STICKY, 16'h0000);
+    clear_counters();
+    check_counter("FRAMES after a clear", REG_FRAMES, 16'h0000);
+    check_stream_health();
+  endtask
