@@ -106,12 +106,13 @@ LONG_PLUSARGS := +test=saturation +period_ns=10 +verilator+seed+1
 LONG_COUNT_LINE := rp_record_sent & ~&record_count
 LONG_DAMAGED_RTL := $(patsubst rtl/pem_spi_status.v,$(LONG_DAMAGED_DIR)/pem_spi_status.v,$(RTL_FILES))
 
-# $(call long_bench,FOLDER,RTL FILES): builds the bench in FOLDER and runs the saturation run.
+# $(call long_bench,FOLDER,RTL FILES[,PLUSARGS]): builds the bench in FOLDER and runs the
+# saturation run, or the run that PLUSARGS name.
 define long_bench
 	rm -rf $(1)/obj && mkdir -p $(1)
 	$(SIM) verilate $(LONG_FLAGS) --Mdir $(1)/obj $(NETLIST_MODELS) $(2) tb/pem_tb.sv > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; exit 1; }
-	$(1)/obj/long_bench $(LONG_PLUSARGS) > $(1)/run.log 2>&1 || true
+	$(1)/obj/long_bench $(or $(3),$(LONG_PLUSARGS)) > $(1)/run.log 2>&1 || true
 endef
 
 long-bench:
@@ -131,4 +132,30 @@ long-bench-selftest:
 	grep -m 1 "FAIL: RECORDS after" $(LONG_DAMAGED_DIR)/run.log
 	@echo "long bench self-test: the RTL whose RECORDS count wraps fails"
 
-.PHONY: long-bench long-bench-selftest
+# FRAMES AT SATURATION
+# The bench's run +test=frame_count sends 65,540 frames, about 505 million pclk cycles, and takes
+# over an hour, so neither CI nor make signoff runs it. Its self-test removes the saturation of
+# the FRAMES count in a copy of the RTL and must see the run fail at 65,536 frames.
+FRAMES_DIR := build/long_frames
+FRAMES_DAMAGED_DIR := build/long_frames_damaged
+FRAMES_PLUSARGS := +test=frame_count +period_ns=10 +verilator+seed+1
+FRAMES_COUNT_LINE := fe_frame_accepted & ~&frame_count
+FRAMES_DAMAGED_RTL := $(patsubst rtl/pem_spi_status.v,$(FRAMES_DAMAGED_DIR)/pem_spi_status.v,$(RTL_FILES))
+
+long-bench-frames:
+	$(call long_bench,$(FRAMES_DIR),$(RTL_FILES),$(FRAMES_PLUSARGS))
+	@grep -E "FRAMES after|FAIL|checks passed" $(FRAMES_DIR)/run.log || true
+	@grep -q "^BENCH PASS" $(FRAMES_DIR)/run.log || { tail -20 $(FRAMES_DIR)/run.log; echo "LONG BENCH FRAMES FAIL"; exit 1; }
+	@echo "LONG BENCH FRAMES PASS"
+
+long-bench-frames-selftest:
+	@mkdir -p $(FRAMES_DAMAGED_DIR)
+	grep -q '$(FRAMES_COUNT_LINE)' rtl/pem_spi_status.v
+	sed 's/$(FRAMES_COUNT_LINE)/fe_frame_accepted/' rtl/pem_spi_status.v > $(FRAMES_DAMAGED_DIR)/pem_spi_status.v
+	! grep -q '$(FRAMES_COUNT_LINE)' $(FRAMES_DAMAGED_DIR)/pem_spi_status.v
+	$(call long_bench,$(FRAMES_DAMAGED_DIR),$(FRAMES_DAMAGED_RTL),$(FRAMES_PLUSARGS))
+	grep -q "^BENCH FAIL" $(FRAMES_DAMAGED_DIR)/run.log
+	grep -m 1 "FAIL: FRAMES after 65536" $(FRAMES_DAMAGED_DIR)/run.log
+	@echo "long bench FRAMES self-test: the RTL whose FRAMES count wraps fails"
+
+.PHONY: long-bench long-bench-selftest long-bench-frames long-bench-frames-selftest
