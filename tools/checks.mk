@@ -134,8 +134,10 @@ long-bench-selftest:
 
 # FRAMES AT SATURATION
 # The bench's run +test=frame_count sends 65,540 frames, about 505 million pclk cycles, and takes
-# over an hour, so neither CI nor make signoff runs it. Its self-test removes the saturation of
-# the FRAMES count in a copy of the RTL and must see the run fail at 65,536 frames.
+# four to five hours in the simulator's compiled mode, so neither CI nor make signoff runs it. Its
+# self-test makes the FRAMES count saturate at 8,191 in a copy of the RTL, and must see the run
+# fail at its first read of FRAMES, after 8,192 frames (about 40 minutes): a count that wraps at
+# 65,536 instead shows only after the whole run.
 FRAMES_DIR := build/long_frames
 FRAMES_DAMAGED_DIR := build/long_frames_damaged
 FRAMES_PLUSARGS := +test=frame_count +period_ns=10 +verilator+seed+1
@@ -151,11 +153,11 @@ long-bench-frames:
 long-bench-frames-selftest:
 	@mkdir -p $(FRAMES_DAMAGED_DIR)
 	grep -q '$(FRAMES_COUNT_LINE)' rtl/pem_spi_status.v
-	sed 's/$(FRAMES_COUNT_LINE)/fe_frame_accepted/' rtl/pem_spi_status.v > $(FRAMES_DAMAGED_DIR)/pem_spi_status.v
-	! grep -q '$(FRAMES_COUNT_LINE)' $(FRAMES_DAMAGED_DIR)/pem_spi_status.v
+	sed 's/\($(FRAMES_COUNT_LINE)\)/\1[12:0]/' rtl/pem_spi_status.v > $(FRAMES_DAMAGED_DIR)/pem_spi_status.v
+	grep -q '$(FRAMES_COUNT_LINE)\[12:0\]' $(FRAMES_DAMAGED_DIR)/pem_spi_status.v
 	$(call long_bench,$(FRAMES_DAMAGED_DIR),$(FRAMES_DAMAGED_RTL),$(FRAMES_PLUSARGS))
 	grep -q "^BENCH FAIL" $(FRAMES_DAMAGED_DIR)/run.log
-	grep -m 1 "FAIL: FRAMES after 65536" $(FRAMES_DAMAGED_DIR)/run.log
-	@echo "long bench FRAMES self-test: the RTL whose FRAMES count wraps fails"
+	grep -m 1 "FAIL: FRAMES after 8192 frames" $(FRAMES_DAMAGED_DIR)/run.log
+	@echo "long bench FRAMES self-test: the RTL whose FRAMES count saturates at 8,191 fails"
 
 .PHONY: long-bench long-bench-selftest long-bench-frames long-bench-frames-selftest
