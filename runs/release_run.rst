@@ -110,3 +110,35 @@ four-state samples, the memory fault run, the long run), and each self-test fail
 damaged input. The edge count's saturation branch (``rtl/pem_descriptor_union.v:47``) is among
 the 13 branches that the bench leaves uncovered; the long run reaches it, but sign-off's
 coverage counts only the bench.
+
+Release run on c7d8b98
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit c7d8b98 (the bench gained the FRAMES long run,
+``+test=frame_count``, outside its list of runs, counter_saturation.rst; layout of f31f055 up to
+date; 50 min 17 s at eight threads, beside that long run on one core)::
+
+    LONG BENCH PASS
+    long bench self-test: the RTL whose RECORDS count wraps fails
+    PASS  bench        17 of 17 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  gatesim      24 of 24 items passed, 1515 s
+    PASS  mutants      2 of 2 items passed, 1772 s
+            note: survivor 1, 9, 25, 28 (all); survivor 91, 92 (control)
+    FAIL  routing      5 of 6 items passed, 726 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  drc          3 of 3 items passed, 1913 s
+    PASS  lvs          24 of 24 items passed, 2262 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pem_chip (not signed off): 29 passed; failed: routing; not applicable: frozen,
+    rebuilt, levels, faults
+    antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 2244 s
+
+The same verdict as on 9dd16bc, with the same one failure (the ``tool:`` row) and every figure of
+``runs/signoff.csv`` unchanged (record 17 of 17; setup +0.44017 ns, hold +0.10164 ns, 78.651 mW,
+IR drop 0.31%). Mutants 26 of 30 (86.7%) and 18 of 20 (90%) by the design's bench, the same
+survivors; coverage 98.96% of lines and 98.08% of branches. The twelve bench runs took 34.8 s
+(``rtl_simulation_s``). The project's checks passed (insertion 3.115 ns, skew 0.470 ns, hold
+cells 1.75%, signal layers, 8 chains, 22,850 four-state samples, the memory fault run, the
+saturation long run with 588 checks), each self-test failed on its damaged input, and the
+hand-off views were written for the three corners.

@@ -258,3 +258,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; no signal shape above Metal5
      - 1,090,786 um2
      - release_run.rst
+   * - Release run with the own checks, after the bench gained the FRAMES long run (``make signoff SIGNOFF_FLAGS=--release``)
+     - c7d8b98
+     - release bars on the layout of f31f055; only routing's top-layer item (``tool:``) fails
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - release_run.rst

@@ -109,3 +109,19 @@ pin sequence is the same. ``make signoff`` on f0dc6d5 (eight threads, layout up 
 Coverage (99.07% / 98.22%), mutants (26 of 30, control 18 of 20, the same survivors) and every
 recorded figure are those of f4bb038. ``signoff run --only lock,design,bench -j 1`` on f0dc6d5
 right after, with nothing else running, gave 29.1 s and 36.4 s for the twelve runs.
+
+The top-layer item under sign-off 1.6d
+--------------------------------------
+
+``signoff run signoff/pem_chip.toml --only routing`` (sign-off 1.6d, commit cd0c0c8, the layout
+of f31f055; 240 s), tried again because the sign-off command asks that every ``tool:`` row be
+tried again::
+
+    OPEN  routing      5 of 6 items passed, 240 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um,
+            jtag_tdo on TopMetal2 at 2171.000 105.000 um, jtag_tms on TopMetal2 at 1788.000
+            105.000 um, pclk on TopMetal2 at 105.000 1405.000 um, pix_data[0] on TopMetal2 at
+            105.000 639.000 um and 38 more [open: tool: ...]
+
+The item still counts the bond pads' port pins, so the row stays in ``signoff/pending``; the
+release run on c7d8b98 (release_run.rst) failed on it alone.
