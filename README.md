@@ -12,7 +12,7 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The latest whole sign-off is a release run (`make signoff
-SIGNOFF_FLAGS=--release` on commit 9dd16bc, with the project's own checks, the antenna probe of
+SIGNOFF_FLAGS=--release` on commit c7d8b98, with the project's own checks, the antenna probe of
 the GDS and the hand-off views; [runs/release_run.rst](runs/release_run.rst)). It ends
 `SIGNOFF FAIL` on one item alone: 29 checks pass at the release bars, among them timing in all
 five modes at all three corners, electrical, DRC, LVS, IR drop, gate simulation of the
@@ -22,10 +22,11 @@ item stands in `signoff/pending` as a fault of the sign-off command (a `tool:` r
 top-layer item counts port pins, and a chip's ports are its bond pads, which the kit draws on
 TopMetal2, so the item fails on any chip with a pad ring whatever the limit. The project's own
 signal-layer check (`make signal-layers`) stands in for it: no signal wire or via above Metal5,
-and the 43 port pins above it all on bond pads of their own nets. The earlier whole runs without
+and the 43 port pins above it all on bond pads of their own nets. Tried again under sign-off
+1.6d (`--only routing` on cd0c0c8), the item still fails the same way. The earlier whole runs without
 `--release` (f0dc6d5, f4bb038, 5796159, [runs/signal_layers.rst](runs/signal_layers.rst)) ended
-`SIGNOFF OPEN` with that item as the only open one; the release run on 635cf6d ended as this one
-(the long run of the counts' saturation was added since), and an earlier release run (c1ca09d) failed on
+`SIGNOFF OPEN` with that item as the only open one; the release runs on 635cf6d and 9dd16bc
+ended as this one (the long runs of the counts' saturation were added since), and an earlier release run (c1ca09d) failed on
 it and on the mutants, one short at 25 of 30 until the bench gained the case of a configuration
 write while `pclk` stands through a reset ([runs/pclk_stand_reset.rst](runs/pclk_stand_reset.rst)).
 The first whole run
@@ -40,34 +41,34 @@ gives each target against the latest measurement, the run that made it and the c
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | 9dd16bc | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | 9dd16bc | met |
-| Bench runs on RTL | all pass | 12 of 12 | release run | 9dd16bc | met |
-| Bench run time, all runs | under 40 s | 39.0 s (`rtl_simulation_s`) in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release run; `signoff --only bench`; whole sign-off | 9dd16bc; 635cf6d; f0dc6d5 | met in the release run by 1 s; over 40 s under load |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 9dd16bc | met |
-| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 9dd16bc | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 9dd16bc | met |
-| Mutants, control | 14 of 20 | 18 of 20 (survivor 92 killed by the long run, which the mutant step does not run) | release run | 9dd16bc | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | release run (`synth_cells`) | 9dd16bc | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | c7d8b98 | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | c7d8b98 | met |
+| Bench runs on RTL | all pass | 12 of 12 | release run | c7d8b98 | met |
+| Bench run time, all runs | under 40 s | 34.8 s (`rtl_simulation_s`) in the release run on c7d8b98; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release runs; `signoff --only bench`; whole sign-off | c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | met in the release runs; over 40 s under load |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | c7d8b98 | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | c7d8b98 | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | c7d8b98 | met |
+| Mutants, control | 14 of 20 | 18 of 20 (survivor 92 killed by the long run, which the mutant step does not run) | release run | c7d8b98 | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | release run (`synth_cells`) | c7d8b98 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | release run | 9dd16bc | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | release run | 9dd16bc | met |
+| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | release run | c7d8b98 | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | release run | c7d8b98 | met |
 | Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | release run | 635cf6d | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | release run | 9dd16bc | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 9dd16bc | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 9dd16bc | met |
-| Hold-cell share | < 8% | 1.75% | `make hold-share` | 9dd16bc | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | release run | c7d8b98 | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | c7d8b98 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | c7d8b98 | met |
+| Hold-cell share | < 8% | 1.75% | `make hold-share` | c7d8b98 | met |
 | Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 635cf6d | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 9dd16bc | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 9dd16bc | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | c7d8b98 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | c7d8b98 | met |
 | Counts saturate at 0xFFFF (`IGNORED`, `RECORDS`, `DROPPED`, `UNLABELED`, edge count) | exact below, 0xFFFF past 65,535 | all five, read after every step; `FRAMES` exact, not saturated ([record](runs/counter_saturation.rst)) | `make long-bench` (588 checks) | 4cda2f6 | met; `FRAMES` untested at saturation |
 | Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 635cf6d | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | release run | 635cf6d | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
 | Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of the layout of f31f055 ([record](runs/antenna_strict.rst)) | 635cf6d | met |
 | Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (1,617,996 shapes and vias decoded); 43 port pins above it, all on bond pads of their own nets ([record](runs/signal_layers.rst)) | `make signal-layers`; release run | 635cf6d | met by the own check; sign-off's item fails (`tool:`, it counts the bond pads' port pins) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | release run | 9dd16bc | met |
-| LVS | clean | 24 of 24 items | release run | 9dd16bc | met |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | release run | c7d8b98 | met |
+| LVS | clean | 24 of 24 items | release run | c7d8b98 | met |
 
 ## Hand-off
 
@@ -99,8 +100,9 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   their 40 s. Sign-off's mutant step runs only those twelve, so control mutant 92 (no saturation
   of `RECORDS`) still survives there, though the long run kills it. `FRAMES` is not driven to
   saturation at all: that needs some 520 million cycles ([record](runs/counter_saturation.rst)).
-- The bench's run time is near its bound and depends on the machine's load. On commit 9dd16bc
-  the twelve runs took 39.0 s inside the release run, beside the antenna probe, and 42 s to 43 s
+- The bench's run time is near its bound and depends on the machine's load. On commit c7d8b98
+  the twelve runs took 34.8 s inside the release run. On commit 9dd16bc they took 39.0 s inside
+  the release run, beside the antenna probe, and 42 s to 43 s
   beside the long run or CI's other steps on 4cda2f6 and ca2bd71. On commit 635cf6d
   the twelve runs took 33.2 s and 27.1 s alone at one job and 31.9 s inside the release run, and
   51 s in a run with coverage and mutants beside it at eight jobs. On commit f0dc6d5 they took
@@ -132,7 +134,7 @@ equal to the RTL, runs early sign-off on the placed layout in every mode, holds 
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a
 clean checkout with an empty HOME it passed in 16 to 18 minutes at four threads with the bench's
-long run (ca2bd71, 17 min 59 s; 77ce0a0, 16 min 5 s), and in 9 to 11 minutes before it (commits 58775c4,
+long run (ca2bd71, 17 min 59 s; 77ce0a0, 16 min 5 s; 15b247c, 16 min 39 s), and in 9 to 11 minutes before it (commits 58775c4,
 55cc5f4, dae61b7, with the fault run b1a3d5a and c4e34f4, and with the fault run as a second
 sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc179ac, 10 min
 28 s beside a whole rebuild; with the antenna probe's self-test e226f77, 10 min 3 s; e8eb41a, 9 min 56 s; d9a470e, 9 min 53 s; with the bench's sensor change c2ad637, 10 min 11 s; with the stopped-pclk reset case 8d51a81, 9 min 41 s).
@@ -141,7 +143,7 @@ sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc1
 sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
 on the GDS without credit for a diode that only a higher layer joins, about half an hour on one
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
-from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d, 54 on 9dd16bc with the long run and its self-test); `SIGNOFF_FLAGS=--record` renews
+from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d, 54 on 9dd16bc with the long run and its self-test, 50 on c7d8b98); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
 `make handoff`, `make signal-layers`, `make long-bench`.
 
