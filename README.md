@@ -26,7 +26,7 @@ and the 43 port pins above it all on bond pads of their own nets. Tried again un
 1.6d (`--only routing` on cd0c0c8), the item still fails the same way. The earlier whole runs without
 `--release` (f0dc6d5, f4bb038, 5796159, [runs/signal_layers.rst](runs/signal_layers.rst)) ended
 `SIGNOFF OPEN` with that item as the only open one; the release runs on 635cf6d and 9dd16bc
-ended as this one (the long runs of the counts' saturation were added since), and an earlier release run (c1ca09d) failed on
+ended as this one, and an earlier release run (c1ca09d) failed on
 it and on the mutants, one short at 25 of 30 until the bench gained the case of a configuration
 write while `pclk` stands through a reset ([runs/pclk_stand_reset.rst](runs/pclk_stand_reset.rst)).
 The first whole run
