@@ -1557,9 +1557,10 @@
   // saturation and past it: IGNORED, RECORDS, DROPPED, UNLABELED and a
   // record's edge count. Each counter is read after every step, so it must
   // show the exact count up to 65,535 and then hold there. FRAMES is checked
-  // exactly on the way but not saturated: 65,536 accepted frames need at
-  // least 65,536 x 7,936 cycles. The run is not one of the bench's runs (it
-  // takes minutes), and make long-bench runs it.
+  // exactly on the way but not saturated here: 65,536 accepted frames need
+  // at least 65,536 x 7,712 cycles, which the run frame_count sends. The run
+  // is not one of the bench's runs (it takes minutes), and make long-bench
+  // runs it.
   localparam int SAT_EDGE_FRAME = 0;
   localparam int SAT_FLOOD_FRAME = 1;
   localparam int SAT_COMB_FRAME = 2;
