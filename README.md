@@ -44,7 +44,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | c7d8b98 | met |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | c7d8b98 | met |
 | Bench runs on RTL | all pass | 12 of 12 | release run | c7d8b98 | met |
-| Bench run time, all runs | under 40 s | 34.8 s (`rtl_simulation_s`) in the release run on c7d8b98; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release runs; `signoff --only bench`; whole sign-off | c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | met in the release runs; over 40 s under load |
+| Bench run time, all runs | under 40 s | 34.8 s (`rtl_simulation_s`) in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 6f5718b an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release runs; `signoff --only bench`; whole sign-off | c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | met in the release runs; over 40 s under load |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | c7d8b98 | met |
 | Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | c7d8b98 | met |
 | Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | c7d8b98 | met |
@@ -101,7 +101,9 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   of `RECORDS`) still survives there, though the long run kills it. `FRAMES` is not driven to
   saturation at all: that needs some 520 million cycles ([record](runs/counter_saturation.rst)).
 - The bench's run time is near its bound and depends on the machine's load. On commit c7d8b98
-  the twelve runs took 34.8 s inside the release run. On commit 9dd16bc they took 39.0 s inside
+  the twelve runs took 34.8 s inside the release run, and an hour later, with the bench's
+  comments changed, 42.0 s at one job and 43.5 s at the default jobs beside the FRAMES long run
+  (`--only lock,design,bench`). On commit 9dd16bc they took 39.0 s inside
   the release run, beside the antenna probe, and 42 s to 43 s
   beside the long run or CI's other steps on 4cda2f6 and ca2bd71. On commit 635cf6d
   the twelve runs took 33.2 s and 27.1 s alone at one job and 31.9 s inside the release run, and
