@@ -44,7 +44,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | c7d8b98 | met |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | c7d8b98 | met |
 | Bench runs on RTL | all pass | 12 of 12 | release run | c7d8b98 | met |
-| Bench run time, all runs | under 40 s | 34.8 s (`rtl_simulation_s`) in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 6f5718b an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release runs; `signoff --only bench`; whole sign-off | c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | met in the release runs; over 40 s under load |
+| Bench run time, all runs | under 40 s | 34.8 s (`rtl_simulation_s`) in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 1a007fc an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release runs; `signoff --only bench`; whole sign-off | c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | met in the release runs; over 40 s under load |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | c7d8b98 | met |
 | Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | c7d8b98 | met |
 | Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | c7d8b98 | met |
@@ -61,7 +61,8 @@ gives each target against the latest measurement, the run that made it and the c
 | Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 635cf6d | met |
 | Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | c7d8b98 | met |
 | Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | c7d8b98 | met |
-| Counts saturate at 0xFFFF (`IGNORED`, `RECORDS`, `DROPPED`, `UNLABELED`, edge count) | exact below, 0xFFFF past 65,535 | all five, read after every step; `FRAMES` exact, not saturated ([record](runs/counter_saturation.rst)) | `make long-bench` (588 checks) | 4cda2f6 | met; `FRAMES` untested at saturation |
+| Counts saturate at 0xFFFF (`IGNORED`, `RECORDS`, `DROPPED`, `UNLABELED`, edge count) | exact below, 0xFFFF past 65,535 | all five, read after every step ([record](runs/counter_saturation.rst)) | `make long-bench` (588 checks) | 4cda2f6 | met |
+| `FRAMES` saturates at 0xFFFF | exact below, 0xFFFF past 65,535 | 0xFFFE after 65,534 frames, 0xFFFF after 65,535, 65,536 and 65,540; every frame accepted at the minimum blanking, none ignored ([record](runs/counter_saturation.rst)) | `make long-bench-frames` (540 checks, 255 min, outside CI) | 9f343b8 | met; self-test seen to fail on a count that saturates at 8,191, not yet on one that wraps |
 | Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 635cf6d | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | release run | 635cf6d | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
@@ -98,8 +99,12 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
 - The saturation of the 16-bit counts is shown by the bench's long run (`make long-bench`, in CI
   and `make signoff`), not by the bench's twelve runs, which cannot reach 65,536 records inside
   their 40 s. Sign-off's mutant step runs only those twelve, so control mutant 92 (no saturation
-  of `RECORDS`) still survives there, though the long run kills it. `FRAMES` is not driven to
-  saturation at all: that needs some 520 million cycles ([record](runs/counter_saturation.rst)).
+  of `RECORDS`) still survives there, though the long run kills it. `FRAMES` needs some 505
+  million cycles: a run of its own (`make long-bench-frames`, 255 minutes in the simulator's
+  compiled mode) drove it past 65,535 once, on 9f343b8, and stands outside CI and `make signoff`
+  for its length. Its self-test was seen to fail on a count that saturates at 8,191; a count
+  that wraps at 65,536 shows only four hours in, and that damage has not been run to the end
+  ([record](runs/counter_saturation.rst)).
 - The bench's run time is near its bound and depends on the machine's load. On commit c7d8b98
   the twelve runs took 34.8 s inside the release run, and an hour later, with the bench's
   comments changed, 42.0 s at one job and 43.5 s at the default jobs beside the FRAMES long run
@@ -147,7 +152,7 @@ on the GDS without credit for a diode that only a higher layer joins, about half
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
 from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d, 54 on 9dd16bc with the long run and its self-test, 50 on c7d8b98); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
-`make handoff`, `make signal-layers`, `make long-bench`.
+`make handoff`, `make signal-layers`, `make long-bench`, `make long-bench-frames` (over four hours).
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
