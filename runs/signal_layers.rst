@@ -114,8 +114,8 @@ The top-layer item under sign-off 1.6d
 --------------------------------------
 
 ``signoff run signoff/pem_chip.toml --only routing`` (sign-off 1.6d, commit cd0c0c8, the layout
-of f31f055; 240 s), tried again because the sign-off command asks that every ``tool:`` row be
-tried again::
+of f31f055; 240 s), the ``tool:`` row tried again under the sign-off command's current
+version::
 
     OPEN  routing      5 of 6 items passed, 240 s
             fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um,
