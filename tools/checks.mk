@@ -160,4 +160,21 @@ long-bench-frames-selftest:
 	grep -m 1 "FAIL: FRAMES after 8192 frames" $(FRAMES_DAMAGED_DIR)/run.log
 	@echo "long bench FRAMES self-test: the RTL whose FRAMES count saturates at 8,191 fails"
 
-.PHONY: long-bench long-bench-selftest long-bench-frames long-bench-frames-selftest
+# The second self-test lets the FRAMES count wrap at 65,536 in a copy of the RTL, and must see the
+# run fail at its read after 65,536 frames, some four hours in.
+FRAMES_WRAP_DIR := build/long_frames_wrap
+FRAMES_WRAP_RTL := $(patsubst rtl/pem_spi_status.v,$(FRAMES_WRAP_DIR)/pem_spi_status.v,$(RTL_FILES))
+
+long-bench-frames-wrap-selftest:
+	@mkdir -p $(FRAMES_WRAP_DIR)
+	grep -q '$(FRAMES_COUNT_LINE)' rtl/pem_spi_status.v
+	sed 's/$(FRAMES_COUNT_LINE)/fe_frame_accepted/' rtl/pem_spi_status.v > $(FRAMES_WRAP_DIR)/pem_spi_status.v
+	! grep -q '$(FRAMES_COUNT_LINE)' $(FRAMES_WRAP_DIR)/pem_spi_status.v
+	$(call long_bench,$(FRAMES_WRAP_DIR),$(FRAMES_WRAP_RTL),$(FRAMES_PLUSARGS))
+	grep -q "^BENCH FAIL" $(FRAMES_WRAP_DIR)/run.log
+	! grep -q "FAIL: FRAMES after 65535 frames" $(FRAMES_WRAP_DIR)/run.log
+	grep -m 1 "FAIL: FRAMES after 65536 frames" $(FRAMES_WRAP_DIR)/run.log
+	@echo "long bench FRAMES self-test: the RTL whose FRAMES count wraps at 65,536 fails"
+
+.PHONY: long-bench long-bench-selftest long-bench-frames long-bench-frames-selftest \
+  long-bench-frames-wrap-selftest
