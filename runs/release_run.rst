@@ -142,3 +142,40 @@ survivors; coverage 98.96% of lines and 98.08% of branches. The twelve bench run
 cells 1.75%, signal layers, 8 chains, 22,850 four-state samples, the memory fault run, the
 saturation long run with 588 checks), each self-test failed on its damaged input, and the
 hand-off views were written for the three corners.
+
+Release run on 916aca1
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit 916aca1 (a second FRAMES self-test target,
+nothing that the design or its bench holds changed since c7d8b98; layout of f31f055 up to date;
+59 min 1 s at eight threads, beside that self-test's long run on one core)::
+
+    LONG BENCH PASS
+    PASS  bench        17 of 17 items passed, 91 s
+    PASS  coverage     3 of 3 items passed, 283 s
+    PASS  gatesim      24 of 24 items passed, 1510 s
+    PASS  mutants      2 of 2 items passed, 1801 s
+            note: survivor 1, 9, 25, 28 (all); survivor 91, 92 (control)
+    FAIL  routing      5 of 6 items passed, 970 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  drc          3 of 3 items passed, 2138 s
+    PASS  lvs          24 of 24 items passed, 2721 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pem_chip (not signed off): 29 passed; failed: routing; not applicable: frozen,
+    rebuilt, levels, faults
+    antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 2365 s
+
+The same verdict as on c7d8b98, with the same one failure (the ``tool:`` row) and every figure of
+``runs/signoff.csv`` unchanged (record 17 of 17; setup +0.44017 ns, hold +0.10164 ns, 78.651 mW).
+Mutants 26 of 30 and 18 of 20 with the same survivors; coverage 98.96% of lines and 98.08% of
+branches. The project's checks passed (insertion 3.115 ns, skew 0.470 ns, hold cells 1.75%,
+signal layers, 8 chains, 22,850 four-state samples, the memory fault run, the saturation long
+run), each self-test failed on its damaged input, and the hand-off views were written.
+
+The twelve bench runs took 52.3 s (``rtl_simulation_s``, the sum of the simulator's own wall
+times of the runs: regs 15.9 s, review_frames 6.2 s, resets 5.7 s, and the others under 4.4 s
+each), over the 40 s bound. Every run simulated at 0.80 to 1.05 ms of simulated time a second,
+against about 1.3 in the run on c7d8b98: eight runs shared the machine with sign-off's other
+checks, the antenna probe and the FRAMES long run. Right after, with only the long run beside
+it, ``signoff run --only lock,design,bench -j 1`` on the same commit took 36.2 s. The bound is
+listed as not met under load; see the README's known weaknesses.

@@ -268,6 +268,16 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; no signal shape above Metal5
      - 1,090,786 um2
      - release_run.rst
+   * - Release run with the own checks, beside the FRAMES wrap self-test (``make signoff SIGNOFF_FLAGS=--release``)
+     - 916aca1
+     - release bars on the layout of f31f055; only routing's top-layer item (``tool:``) fails; bench 52.3 s under load
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - release_run.rst
    * - The bench's long run of FRAMES past 65,535 (``make long-bench-frames``) and its self-test
      - 9f343b8; self-test c7d8b98
      - RTL simulation; 540 checks pass in 255 min; the self-test's RTL, saturating at 8,191, fails at 8,192 frames

@@ -125,3 +125,7 @@ version::
 
 The item still counts the bond pads' port pins, so the row stays in ``signoff/pending``; the
 release run on c7d8b98 (release_run.rst) failed on it alone.
+
+Tried again on 83e3fda, still under sign-off 1.6d (``--only routing``, the layout of f31f055;
+245 s), with the same result: ``OPEN routing 5 of 6 items passed``, the same 43 nets, and the
+release run on 916aca1 (release_run.rst) failed on this item alone.
