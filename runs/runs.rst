@@ -288,3 +288,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - -
      - -
      - counter_saturation.rst
+   * - The FRAMES long run's second self-test, a count that wraps at 65,536 (``make long-bench-frames-wrap-selftest``)
+     - 916aca1
+     - RTL simulation; the damaged RTL passes every read up to 65,535 frames and fails at the read after 65,536 (0x0 for 0xFFFF), 258 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - counter_saturation.rst

@@ -44,7 +44,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | 916aca1 | met |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | 916aca1 | met |
 | Bench runs on RTL | all pass | 12 of 12 | release run | 916aca1 | met |
-| Bench run time, all runs | under 40 s | 52.3 s (`rtl_simulation_s`) in the release run on 916aca1 beside a FRAMES long run, and 36.2 s at one job right after with that long run beside it; 34.8 s in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 1a007fc an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | release runs; `signoff --only bench`; whole sign-off | 916aca1, c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | not met under load: over 40 s in the latest release run and whenever other simulations share the machine; met alone |
+| Bench run time, all runs | under 40 s | 35.3 s alone at one job on a35e640 (`--only lock,design,bench -j 1`); 52.3 s (`rtl_simulation_s`) in the release run on 916aca1 beside a FRAMES long run, and 36.2 s at one job right after with that long run beside it; 34.8 s in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 1a007fc an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | `signoff --only bench`; release runs; whole sign-off | a35e640; 916aca1, c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | not met under load: over 40 s in the latest release run and whenever other simulations share the machine; met alone |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 916aca1 | met |
 | Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 916aca1 | met |
 | Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 916aca1 | met |
@@ -62,7 +62,7 @@ gives each target against the latest measurement, the run that made it and the c
 | Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 916aca1 | met |
 | Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 916aca1 | met |
 | Counts saturate at 0xFFFF (`IGNORED`, `RECORDS`, `DROPPED`, `UNLABELED`, edge count) | exact below, 0xFFFF past 65,535 | all five, read after every step ([record](runs/counter_saturation.rst)) | `make long-bench` (588 checks) | 4cda2f6 | met |
-| `FRAMES` saturates at 0xFFFF | exact below, 0xFFFF past 65,535 | 0xFFFE after 65,534 frames, 0xFFFF after 65,535, 65,536 and 65,540; every frame accepted at the minimum blanking, none ignored ([record](runs/counter_saturation.rst)) | `make long-bench-frames` (540 checks, 255 min, outside CI) | 9f343b8 | met; self-test seen to fail on a count that saturates at 8,191, not yet on one that wraps |
+| `FRAMES` saturates at 0xFFFF | exact below, 0xFFFF past 65,535 | 0xFFFE after 65,534 frames, 0xFFFF after 65,535, 65,536 and 65,540; every frame accepted at the minimum blanking, none ignored ([record](runs/counter_saturation.rst)) | `make long-bench-frames` (540 checks, 255 min, outside CI) | 9f343b8 | met; its self-tests fail on a count that saturates at 8,191 (c7d8b98) and on one that wraps at 65,536, at the read after 65,536 frames (916aca1, 258 min) |
 | Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 635cf6d | met |
 | Static IR drop | <= 1.6% | 0.31% VDD, 0.25% VSS (78.7 mW) | release run | 635cf6d | met |
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
@@ -102,14 +102,18 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   of `RECORDS`) still survives there, though the long run kills it. `FRAMES` needs some 505
   million cycles: a run of its own (`make long-bench-frames`, 255 minutes in the simulator's
   compiled mode) drove it past 65,535 once, on 9f343b8, and stands outside CI and `make signoff`
-  for its length. Its self-test was seen to fail on a count that saturates at 8,191; a count
-  that wraps at 65,536 shows only four hours in, and that damage has not been run to the end
-  ([record](runs/counter_saturation.rst)).
+  for its length. Its self-tests were seen to fail on a count that saturates at 8,191 and, at the
+  read after 65,536 frames and not before, on one that wraps at 65,536, which shows only some
+  four hours in ([record](runs/counter_saturation.rst)).
 - The bench's run time is near its bound and depends on the machine's load; the bound is not
   met under load. In the release run on commit 916aca1 the twelve runs took 52.3 s, each run
   simulating about a third slower than alone, with eight of them beside sign-off's other checks,
   the antenna probe and a FRAMES long run; right after, at one job with that long run beside
-  them, 36.2 s ([record](runs/release_run.rst)). On commit c7d8b98
+  them, 36.2 s ([record](runs/release_run.rst)); alone at one job on a35e640, 35.3 s. A probe
+  of the bench (built as sign-off builds it, instructions counted with callgrind, runs `flags`
+  and `particles`) found that stopping `tck` while the TAP is idle would save about 9% of the
+  instructions; the bench keeps `tck` running, as a host may, and that change was not made.
+  On commit c7d8b98
   the twelve runs took 34.8 s inside the release run, and an hour later, with the bench's
   comments changed, 42.0 s at one job and 43.5 s at the default jobs beside the FRAMES long run
   (`--only lock,design,bench`). On commit 9dd16bc they took 39.0 s inside
@@ -144,8 +148,8 @@ bench's long run of the counts' saturation (`make long-bench`), runs the flow th
 equal to the RTL, runs early sign-off on the placed layout in every mode, holds the placed
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a
-clean checkout with an empty HOME it passed in 16 to 18 minutes at four threads with the bench's
-long run (ca2bd71, 17 min 59 s; 77ce0a0, 16 min 5 s; 15b247c, 16 min 39 s; db86dce, 17 min 40 s), and in 9 to 11 minutes before it (commits 58775c4,
+clean checkout with an empty HOME it passed in 15 to 18 minutes at four threads with the bench's
+long run (ca2bd71, 17 min 59 s; 77ce0a0, 16 min 5 s; 15b247c, 16 min 39 s; db86dce, 17 min 40 s; 6682b02, 15 min 2 s), and in 9 to 11 minutes before it (commits 58775c4,
 55cc5f4, dae61b7, with the fault run b1a3d5a and c4e34f4, and with the fault run as a second
 sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc179ac, 10 min
 28 s beside a whole rebuild; with the antenna probe's self-test e226f77, 10 min 3 s; e8eb41a, 9 min 56 s; d9a470e, 9 min 53 s; with the bench's sensor change c2ad637, 10 min 11 s; with the stopped-pclk reset case 8d51a81, 9 min 41 s).
@@ -156,7 +160,7 @@ on the GDS without credit for a diode that only a higher layer joins, about half
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
 from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d, 54 on 9dd16bc with the long run and its self-test, 50 on c7d8b98, 59 on 916aca1 beside a FRAMES long run); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
-`make handoff`, `make signal-layers`, `make long-bench`, `make long-bench-frames` (over four hours).
+`make handoff`, `make signal-layers`, `make long-bench`, `make long-bench-frames` and `make long-bench-frames-wrap-selftest` (over four hours each).
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
