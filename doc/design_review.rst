@@ -177,3 +177,14 @@ their ``+test`` argument.
      - medium
      - The keep-out is 3 um in y.
      - Sign-off DRC on the finished layout
+   * - P7
+     - A bench that stopped ``tck`` as soon as a scan ended left every self-test request waiting in
+       the TAP: the request passes to the pixel domain one rising edge of ``tck`` after the edge
+       that leaves Update-DR, and a request held back behind an earlier acknowledge waits for
+       ``tck`` edges. The interface did not say that a host must clock ``tck`` after the write.
+     - low
+     - No design change: the interface now gives the rule (one ``tck`` cycle after the write, and
+       ``tck`` running until the held-back request has passed).
+     - ``mbist`` (``tck`` stopped at the first edge holds the request back; stopped after the
+       second, a whole run passes without ``tck``; a held-back request starts four edges after
+       ``tck`` resumes)

@@ -126,5 +126,8 @@ In the system
   ``res_data[7:0]`` belong to the scan chains.
 - ``rst_n`` must stay low for at least 200 ns. ``trst_n`` may be tied low where JTAG is not
   used, which holds the TAP in reset and leaves the pixel path as it is.
+- A JTAG host that stops ``tck`` between scans gives at least one ``tck`` cycle after the
+  Update-DR of ``BIST_CTRL``, and keeps ``tck`` running while it polls ``BIST_STATUS``; the
+  Interface of the edge particle measurer gives the rule under Memory self-test.
 - Lines must start at least 1,280 cycles apart and frames need 4,096 cycles of vertical
   blanking, as the Interface of the edge particle measurer states under Sensor input.

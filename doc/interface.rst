@@ -366,6 +366,17 @@ TAP reports done only when the pixel clock domain has acknowledged the present r
 otherwise, so a stale done from an earlier run is never shown. A run takes about 20,500 ``pclk``
 cycles and must end within 50,000.
 
+The TAP acts only on rising edges of ``tck``, and a host may stop ``tck`` low between scans. The
+TAP loads the request bit at the rising edge that leaves Update-DR and passes it to the pixel
+domain at the next rising edge, so after writing ``BIST_CTRL`` the host gives at least one
+``tck`` cycle, in Run-Test/Idle for instance, before it stops ``tck``; if it stops ``tck`` at the
+first of those edges, the request waits in the TAP until ``tck`` runs again. Once passed on, a run
+needs no ``tck``, and done and the fail flags reach ``BIST_STATUS`` through a two-stage
+synchronizer on ``tck`` when it runs again. A request written while the acknowledge of an earlier
+one is still high, as when the request is cleared and set again with ``pclk`` stopped, waits in
+the TAP until the TAP has seen the acknowledge fall, which takes four rising edges of ``tck``
+after it falls; a host that polls ``BIST_STATUS`` until done gives them.
+
 A run is a state of the pixel clock domain. The frame in progress is dropped and counted in
 ``IGNORED``. ``res_valid`` stays low during the run. After the run the chip initializes its tables
 again, which takes about 260 cycles, before it accepts a frame. ``pclk`` must run during a run.

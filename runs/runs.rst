@@ -298,3 +298,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - -
      - -
      - counter_saturation.rst
+   * - Bench with ``tck`` stopped between scans (probe), then three cases of a stopped ``tck`` in ``mbist`` (``--only lock,design,bench,coverage,mutants``)
+     - fe297f3 and the bench change
+     - RTL simulation; the probe failed ``mbist`` and ``bist_stream`` (requests wait in the TAP), the interface gained the rule; with the cases 17 of 17 bench items, 35.4 s, mutants 26 of 30 and 18 of 20 as before
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tck_stop.rst

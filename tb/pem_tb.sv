@@ -58,6 +58,7 @@ module pem_tb;
   real   pclk_half_ns = 5.0;
   bit    pclk_hold = 1'b0;
   bit    sclk_hold = 1'b0;
+  bit    tck_hold = 1'b0;     // stops tck low, as a JTAG host may between scans
   real   sclk_half_ns = SCLK_HALF_NS;
   longint pclk_cycles = 0;
 
@@ -84,7 +85,7 @@ module pem_tb;
   initial begin
     #7.1;
     forever begin
-      tck = ~tck;
+      tck = tck_hold ? 1'b0 : ~tck;
       #(TCK_HALF_NS);
     end
   end

@@ -381,6 +381,51 @@
     wait_initialized(50.0);
     bist_request(1'b0);
 
+    // TCK STOPPED AFTER A REQUEST
+    // The TAP loads the request bit at the rising edge of tck that leaves
+    // Update-DR and passes it to the pixel domain at the next one. Stopped at
+    // the first of those edges, tck holds the request back; given the second,
+    // the run starts and ends without tck, and done shows once tck runs again.
+    bist_request(1'b1);
+    @(posedge tck);
+    tck_hold = 1'b1;
+    hold_start = $realtime;
+    while ($realtime < hold_start + 2000.0)
+      #(100.0);
+    check_counter("STATUS 2 us after tck stopped at the edge that leaves Update-DR (no run)", REG_STATUS, 16'h0001);
+    tck_hold = 1'b0;
+    @(posedge tck);
+    tck_hold = 1'b1;
+    release_cycle = pclk_cycles;
+    check_counter("STATUS after one more rising edge of tck, tck stopped again (run started)", REG_STATUS, 16'h0004);
+    wait_initialized(1500.0);
+    check(pclk_cycles - release_cycle >= BIST_MARCH_CYCLES,
+          $sformatf("the run with tck stopped ran a whole March (initialized %0d cycles after the second edge)",
+                    pclk_cycles - release_cycle));
+    tck_hold = 1'b0;
+    bist_status(status);
+    check_value("BIST_STATUS once tck runs again after a run without it", status, BIST_ALL_PASSED);
+
+    // A request written while the acknowledge of the cleared one is still
+    // high (here with pclk stopped) waits in the TAP until the TAP has seen
+    // the acknowledge fall, which it sees only on rising edges of tck.
+    pclk_hold = 1'b1;
+    bist_request(1'b0);
+    bist_request(1'b1);
+    @(posedge tck);
+    @(posedge tck);
+    tck_hold = 1'b1;
+    pclk_hold = 1'b0;
+    hold_start = $realtime;
+    while ($realtime < hold_start + 2000.0)
+      #(100.0);
+    check_counter("STATUS 2 us after pclk resumed, a held-back request and tck stopped (no run)", REG_STATUS, 16'h0001);
+    tck_hold = 1'b0;
+    repeat (4) @(posedge tck);
+    check_counter("STATUS four rising edges of tck after tck runs again (run started)", REG_STATUS, 16'h0004);
+    bist_request(1'b0);
+    wait_initialized(50.0);
+
     check_stream_health();
   endtask
 

@@ -112,7 +112,10 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   them, 36.2 s ([record](runs/release_run.rst)); alone at one job on a35e640, 35.3 s. A probe
   of the bench (built as sign-off builds it, instructions counted with callgrind, runs `flags`
   and `particles`) found that stopping `tck` while the TAP is idle would save about 9% of the
-  instructions; the bench keeps `tck` running, as a host may, and that change was not made.
+  instructions. Tried on all twelve runs, it saved less than the machine's noise and left every
+  self-test request waiting in the TAP, which passes a request on only at the second rising edge
+  of `tck` after Update-DR; the bench keeps `tck` running, the interface description now gives
+  that rule, and `mbist` tests it with `tck` stopped ([record](runs/tck_stop.rst)).
   On commit c7d8b98
   the twelve runs took 34.8 s inside the release run, and an hour later, with the bench's
   comments changed, 42.0 s at one job and 43.5 s at the default jobs beside the FRAMES long run
