@@ -179,3 +179,38 @@ against about 1.3 in the run on c7d8b98: eight runs shared the machine with sign
 checks, the antenna probe and the FRAMES long run. Right after, with only the long run beside
 it, ``signoff run --only lock,design,bench -j 1`` on the same commit took 36.2 s. The bound is
 listed as not met under load; see the README's known weaknesses.
+
+Release run on 4ce9409
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit 4ce9409 (the bench's three cases of a stopped
+``tck`` in ``mbist``, tck_stop.rst; layout of f31f055 up to date; 53 min 29 s at eight threads,
+with nothing else running on the machine)::
+
+    PASS  bench        17 of 17 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 358 s
+    PASS  gatesim      24 of 24 items passed, 1423 s
+    PASS  mutants      2 of 2 items passed, 1658 s
+    FAIL  routing      5 of 6 items passed, 869 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  drc          3 of 3 items passed, 1815 s
+    PASS  lvs          24 of 24 items passed, 2482 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pem_chip (not signed off): 29 passed; failed: routing; not applicable: frozen,
+    rebuilt, levels, faults
+    antenna probe of build/pnr/final.gds (top pem_chip): 31 rules, 0 markers, 2259 s
+
+The same verdict, the same one failure (the ``tool:`` row) and every figure of
+``runs/signoff.csv`` unchanged (record 17 of 17; setup +0.44017 ns, hold +0.10164 ns, 78.651 mW,
+53,709 cells). Gate simulation passed all 24 items, so the new ``mbist`` cases pass on the
+synthesized and the final netlist. Mutants 26 of 30 and 18 of 20 by the design's bench alone,
+coverage 98.96% of lines and 98.08% of branches, as before. The project's checks passed
+(insertion 3.115 ns, skew 0.470 ns, hold cells 1.75%, signal layers, 8 chains, 22,850 four-state
+samples, the memory fault run, the saturation long run), each self-test failed on its damaged
+input, and the hand-off views were written for the three corners.
+
+The twelve bench runs took 43.1 s (``rtl_simulation_s``: regs 10.3 s, review_frames 6.1 s,
+resets 5.2 s, backpressure 4.4 s, the others 3.2 s or less), over the 40 s bound, with eight of
+them beside sign-off's other checks and the antenna probe. Right after, alone at one job
+(``signoff run --only lock,design,bench -j 1``, build folder ``bench_alone_4ce``), 33.3 s. The
+bound stays listed as not met under load.

@@ -308,3 +308,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - -
      - -
      - tck_stop.rst
+   * - Release run (``make signoff SIGNOFF_FLAGS=--release``), nothing else running
+     - 4ce9409
+     - release bars on the layout of f31f055; only routing's top-layer item (``tool:``) fails, record 17 of 17; bench 43.1 s inside the run, 33.3 s alone after
+     - +0.440 (all modes)
+     - 0
+     - +0.102 (all modes)
+     - 0
+     - clean; no signal shape above Metal5
+     - 1,090,786 um2
+     - release_run.rst

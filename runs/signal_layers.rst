@@ -129,3 +129,7 @@ release run on c7d8b98 (release_run.rst) failed on it alone.
 Tried again on 83e3fda, still under sign-off 1.6d (``--only routing``, the layout of f31f055;
 245 s), with the same result: ``OPEN routing 5 of 6 items passed``, the same 43 nets, and the
 release run on 916aca1 (release_run.rst) failed on this item alone.
+
+Tried again on fe297f3 in a new session, still under sign-off 1.6d (``--only routing``, build
+folder ``routing_check_s20``, the layout of f31f055; 208 s): ``OPEN routing 5 of 6 items
+passed``, the same 43 nets on TopMetal2, all of them port pins on bond pads.

@@ -12,7 +12,7 @@ March C- self-test; eight scan chains share the pixel and result pins in test mo
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The latest whole sign-off is a release run (`make signoff
-SIGNOFF_FLAGS=--release` on commit 916aca1, with the project's own checks, the antenna probe of
+SIGNOFF_FLAGS=--release` on commit 4ce9409, with the project's own checks, the antenna probe of
 the GDS and the hand-off views; [runs/release_run.rst](runs/release_run.rst)). It ends
 `SIGNOFF FAIL` on one item alone: 29 checks pass at the release bars, among them timing in all
 five modes at all three corners, electrical, DRC, LVS, IR drop, gate simulation of the
@@ -23,10 +23,10 @@ top-layer item counts port pins, and a chip's ports are its bond pads, which the
 TopMetal2, so the item fails on any chip with a pad ring whatever the limit. The project's own
 signal-layer check (`make signal-layers`) stands in for it: no signal wire or via above Metal5,
 and the 43 port pins above it all on bond pads of their own nets. Tried again under sign-off
-1.6d (`--only routing` on cd0c0c8 and on 83e3fda), the item still fails the same way. The earlier whole runs without
+1.6d (`--only routing` on cd0c0c8, 83e3fda and fe297f3), the item still fails the same way. The earlier whole runs without
 `--release` (f0dc6d5, f4bb038, 5796159, [runs/signal_layers.rst](runs/signal_layers.rst)) ended
-`SIGNOFF OPEN` with that item as the only open one; the release runs on 635cf6d, 9dd16bc and c7d8b98
-ended as this one, and an earlier release run (c1ca09d) failed on
+`SIGNOFF OPEN` with that item as the only open one; the release runs on 635cf6d, 9dd16bc, c7d8b98 and
+916aca1 ended as this one, and an earlier release run (c1ca09d) failed on
 it and on the mutants, one short at 25 of 30 until the bench gained the case of a configuration
 write while `pclk` stands through a reset ([runs/pclk_stand_reset.rst](runs/pclk_stand_reset.rst)).
 The first whole run
@@ -41,26 +41,26 @@ gives each target against the latest measurement, the run that made it and the c
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | 916aca1 | met |
-| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | 916aca1 | met |
-| Bench runs on RTL | all pass | 12 of 12 | release run | 916aca1 | met |
-| Bench run time, all runs | under 40 s | 35.3 s alone at one job on a35e640 (`--only lock,design,bench -j 1`); 52.3 s (`rtl_simulation_s`) in the release run on 916aca1 beside a FRAMES long run, and 36.2 s at one job right after with that long run beside it; 34.8 s in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 1a007fc an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | `signoff --only bench`; release runs; whole sign-off | a35e640; 916aca1, c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | not met under load: over 40 s in the latest release run and whenever other simulations share the machine; met alone |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 916aca1 | met |
-| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 916aca1 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 916aca1 | met |
-| Mutants, control | 14 of 20 | 18 of 20 (survivor 92 killed by the long run, which the mutant step does not run) | release run | 916aca1 | met |
-| Cells | about 30,000 (plan) | 53,709 at 12 lanes | release run (`synth_cells`) | 916aca1 | above plan |
+| Line work (`bench_line_cycles`) | <= 1,280 cycles | 1,243 | release run, bench `workload` | 4ce9409 | met |
+| Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | 4ce9409 | met |
+| Bench runs on RTL | all pass | 12 of 12 | release run | 4ce9409 | met |
+| Bench run time, all runs | under 40 s | 33.3 s alone at one job on 4ce9409 (`--only lock,design,bench -j 1`) and 43.1 s (`rtl_simulation_s`) in the release run on 4ce9409 right before it, beside sign-off's other checks and the antenna probe; 35.3 s alone at one job on a35e640; 52.3 s (`rtl_simulation_s`) in the release run on 916aca1 beside a FRAMES long run, and 36.2 s at one job right after with that long run beside it; 34.8 s in the release run on c7d8b98; 42.0 s at one job and 43.5 s at the default jobs on the bench of 1a007fc an hour later, beside the FRAMES long run; 39.0 s in the release run on 9dd16bc, beside the antenna probe; 33.2 s and 27.1 s alone at one job on 635cf6d (`--only lock,design,bench -j 1`, two runs); 42 s and 43 s on 4cda2f6 and in CI beside other runs; 45.2 s in the whole run on f0dc6d5 | `signoff --only bench`; release runs; whole sign-off | 4ce9409, a35e640; 4ce9409, 916aca1, c7d8b98, 9dd16bc; 635cf6d; f0dc6d5 | not met under load: over 40 s in the latest two release runs and whenever other simulations share the machine; met alone |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 4ce9409 | met |
+| Line and branch coverage | 90% | 98.96% / 98.08% by the design's bench alone (release run); 99.07% / 98.22% with the memory fault run (`--only ...,coverage,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 4ce9409 | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (27 of 30, 90.0%, with the memory fault run, `--only ...,mutants`, 635cf6d) | release run; [record](runs/pclk_stand_reset.rst) | 4ce9409 | met |
+| Mutants, control | 14 of 20 | 18 of 20 (survivor 92 killed by the long run, which the mutant step does not run) | release run | 4ce9409 | met |
+| Cells | about 30,000 (plan) | 53,709 at 12 lanes | release run (`synth_cells`) | 4ce9409 | above plan |
 | Outline at 54% | from measured areas | core 1,972.8 um, die 2,682 um (7.19 mm2) | floorplan report | 58775c4 | met |
-| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | release run | 916aca1 | met |
-| Hold, every mode and corner | >= 0 | +0.102 ns | release run | 916aca1 | met |
+| Setup, every mode, slow corner | >= 0 | +0.440 ns (`pix_data[5]` into its input register) | release run | 4ce9409 | met |
+| Hold, every mode and corner | >= 0 | +0.102 ns | release run | 4ce9409 | met |
 | Result outputs, setup / hold | >= 0 | +0.569 ns / +0.554 ns (fast) | release run | 635cf6d | met |
-| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | release run | 916aca1 | met |
-| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 916aca1 | met |
-| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 916aca1 | met |
-| Hold-cell share | < 8% | 1.75% | `make hold-share` | 916aca1 | met |
+| Electrical (slew, capacitance, fanout) | no violation | 46 of 46 items | release run | 4ce9409 | met |
+| pclk insertion, SRAM pins included | <= 3.5 ns | 3.115 ns | `make clock-check` | 4ce9409 | met |
+| pclk skew, SRAM pins included | <= 0.6 ns | 0.470 ns | `make clock-check` | 4ce9409 | met |
+| Hold-cell share | < 8% | 1.75% | `make hold-share` | 4ce9409 | met |
 | Scan chains | 8, within 2% | 1,162 to 1,163 (0.09%), 6 lockup latches | `make test-pin-map` | 635cf6d | met |
-| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 916aca1 | met |
-| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 916aca1 | met |
+| Scan shift through every chain, final netlist | pass | 8 chains | `make scan-shift` | 4ce9409 | met |
+| Four-state run, no unknown control output | pass | 22,850 samples | `make x-check` | 4ce9409 | met |
 | Counts saturate at 0xFFFF (`IGNORED`, `RECORDS`, `DROPPED`, `UNLABELED`, edge count) | exact below, 0xFFFF past 65,535 | all five, read after every step ([record](runs/counter_saturation.rst)) | `make long-bench` (588 checks) | 4cda2f6 | met |
 | `FRAMES` saturates at 0xFFFF | exact below, 0xFFFF past 65,535 | 0xFFFE after 65,534 frames, 0xFFFF after 65,535, 65,536 and 65,540; every frame accepted at the minimum blanking, none ignored ([record](runs/counter_saturation.rst)) | `make long-bench-frames` (540 checks, 255 min, outside CI) | 9f343b8 | met; its self-tests fail on a count that saturates at 8,191 (c7d8b98) and on one that wraps at 65,536, at the read after 65,536 frames (916aca1, 258 min) |
 | Self-test flags injected memory faults, final netlist | each fail flag exactly | 10 of 10 memories, 4 runs ([record](runs/bist_fault.rst)) | `make bist-fault` | 635cf6d | met |
@@ -68,8 +68,8 @@ gives each target against the latest measurement, the run that made it and the c
 | Router violations, antennas | 0 | 0, 0 | `make final` | f31f055 | met |
 | Antennas in the GDS, no credit for a diode joined only above | no marker | 0 markers (31 rules) | `make antenna-probe` on the GDS of the layout of f31f055 ([record](runs/antenna_strict.rst)) | 635cf6d | met |
 | Signal layers | Metal1 to Metal5 | no signal wire or via above Metal5 (1,617,996 shapes and vias decoded); 43 port pins above it, all on bond pads of their own nets ([record](runs/signal_layers.rst)) | `make signal-layers`; release run | 635cf6d | met by the own check; sign-off's item fails (`tool:`, it counts the bond pads' port pins) |
-| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | release run | 916aca1 | met |
-| LVS | clean | 24 of 24 items | release run | 916aca1 | met |
+| DRC | clean | clean (NW.b1 cleared by the 3 um keep-out) | release run | 4ce9409 | met |
+| LVS | clean | 24 of 24 items | release run | 4ce9409 | met |
 
 ## Hand-off
 
@@ -95,7 +95,9 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   flag that does not hold, which only a faulty memory shows; the memory fault run, a second
   sign-off bench that does not count at a release, catches it. Survivors 9, 25 and 28 change
   nothing that the pins show under the interface description ([record](runs/bist_fault.rst),
-  [record](runs/pclk_stand_reset.rst)).
+  [record](runs/pclk_stand_reset.rst)). Of the control draw's two survivors (18 of 20), 91
+  clears the self-test's port register outside the states in which it reaches the memories, and
+  no input that shows it was found; 92 is the saturation of `RECORDS`, below.
 - The saturation of the 16-bit counts is shown by the bench's long run (`make long-bench`, in CI
   and `make signoff`), not by the bench's twelve runs, which cannot reach 65,536 records inside
   their 40 s. Sign-off's mutant step runs only those twelve, so control mutant 92 (no saturation
@@ -106,7 +108,9 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   read after 65,536 frames and not before, on one that wraps at 65,536, which shows only some
   four hours in ([record](runs/counter_saturation.rst)).
 - The bench's run time is near its bound and depends on the machine's load; the bound is not
-  met under load. In the release run on commit 916aca1 the twelve runs took 52.3 s, each run
+  met under load. In the release run on commit 4ce9409 the twelve runs took 43.1 s beside
+  sign-off's other checks and the antenna probe, and right after, alone at one job, 33.3 s
+  ([record](runs/release_run.rst)). In the release run on commit 916aca1 they took 52.3 s, each run
   simulating about a third slower than alone, with eight of them beside sign-off's other checks,
   the antenna probe and a FRAMES long run; right after, at one job with that long run beside
   them, 36.2 s ([record](runs/release_run.rst)); alone at one job on a35e640, 35.3 s. A probe
@@ -161,7 +165,7 @@ sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc1
 sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
 on the GDS without credit for a diode that only a higher layer joins, about half an hour on one
 core beside the rest), and writes the hand-off views (68 to 81 minutes on eight threads
-from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d, 54 on 9dd16bc with the long run and its self-test, 50 on c7d8b98, 59 on 916aca1 beside a FRAMES long run); `SIGNOFF_FLAGS=--record` renews
+from a clean checkout, 79 on dc179ac on a replaced machine; 34 to 72 when the layout is built, 34 on 635cf6d, 54 on 9dd16bc with the long run and its self-test, 50 on c7d8b98, 59 on 916aca1 beside a FRAMES long run, 53 on 4ce9409); `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`,
 `make handoff`, `make signal-layers`, `make long-bench`, `make long-bench-frames` and `make long-bench-frames-wrap-selftest` (over four hours each).
 
