@@ -156,7 +156,7 @@ equal to the RTL, runs early sign-off on the placed layout in every mode, holds 
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a
 clean checkout with an empty HOME it passed in 15 to 18 minutes at four threads with the bench's
-long run (ca2bd71, 17 min 59 s; 77ce0a0, 16 min 5 s; 15b247c, 16 min 39 s; db86dce, 17 min 40 s; 6682b02, 15 min 2 s; c55e1a6, 15 min 1 s), and in 9 to 11 minutes before it (commits 58775c4,
+long run (ca2bd71, 17 min 59 s; 77ce0a0, 16 min 5 s; 15b247c, 16 min 39 s; db86dce, 17 min 40 s; 6682b02, 15 min 2 s; c55e1a6, 15 min 1 s; fe297f3, 14 min 37 s; 6c1b8a8, 14 min 57 s), and in 9 to 11 minutes before it (commits 58775c4,
 55cc5f4, dae61b7, with the fault run b1a3d5a and c4e34f4, and with the fault run as a second
 sign-off bench fd4089c, 10 min 18 s, mutants 26 of 30; on a replaced machine dc179ac, 10 min
 28 s beside a whole rebuild; with the antenna probe's self-test e226f77, 10 min 3 s; e8eb41a, 9 min 56 s; d9a470e, 9 min 53 s; with the bench's sensor change c2ad637, 10 min 11 s; with the stopped-pclk reset case 8d51a81, 9 min 41 s).
