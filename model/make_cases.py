@@ -683,6 +683,24 @@ def close_burst_case():
                 low, high, frames, [closes])
 
 
+def end_burst_case():
+    low, high = 200, 600
+    height = 16
+    canvas = Canvas(height)
+    canvas.values[height - 3, 12:12 + 10 * 100:10] = 800.0
+    frames = [Frame(canvas.pixels(), line_overrun=True)]
+
+    def open_at_end(results):
+        result = results[0]
+        assert len(result.records) == 100 and result.flags == 0 and not result.flags_only
+        assert all(record["ymax"] == height - 2 for record in result.records)
+
+    return Case("end_burst",
+                "100 single bright pixels in the third row from the bottom, whose contours all close after "
+                "the sensor's last line, while the rows after the frame are linked and the final pass runs.",
+                low, high, frames, [open_at_end])
+
+
 def saturation_case():
     """Frames for the long run, which drives the 16-bit counts to their saturation."""
     low, high = 200, 600
@@ -735,7 +753,7 @@ def saturation_case():
 
 CASES = [workload_case, particles_case, union_shapes_case, merge_burst_case, record_reads_case, fiber_case,
          frame_border_case, diagonal_offset_case, merge_overrun_case, label_exhaustion_case, close_burst_case,
-         saturation_case]
+         end_burst_case, saturation_case]
 
 
 # OUTPUT

@@ -66,6 +66,7 @@ module pem_core #(
   wire [8:0]  lk_free_count;
   wire        rp_record_sent;
   wire        rp_record_dropped;
+  wire        rp_frame_aborted;
   wire        rp_line_overrun;
   wire        rp_line_done;
   wire [15:0] rp_line_cycles;
@@ -258,11 +259,13 @@ module pem_core #(
     .res_valid(result_valid),
     .res_ready(res_ready),
     .res_data(result_data),
+    .fe_frame_accepted(fe_frame_accepted),
     .fe_line_length_error(fe_line_length_error),
     .lk_unlabeled(lk_unlabeled),
     .lk_merge_overrun(lk_merge_overrun),
     .rp_record_sent(rp_record_sent),
     .rp_record_dropped(rp_record_dropped),
+    .rp_frame_aborted(rp_frame_aborted),
     .rp_line_overrun(rp_line_overrun),
     .rp_line_done(rp_line_done),
     .rp_line_cycles(rp_line_cycles),
@@ -296,6 +299,7 @@ module pem_core #(
     .lk_initialized(lk_initialized),
     .fe_frame_active(fe_frame_active),
     .bist_active(bist_active),
+    .rp_frame_aborted(rp_frame_aborted),
     .lk_unlabeled(lk_unlabeled),
     .lk_merge_overrun(lk_merge_overrun),
     .rp_line_overrun(rp_line_overrun),

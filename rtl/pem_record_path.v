@@ -31,12 +31,14 @@ module pem_record_path #(
   input  wire             res_ready,
   output wire [15:0]      res_data,
 
+  input  wire             fe_frame_accepted,
   input  wire             fe_line_length_error,
   input  wire             lk_unlabeled,
   input  wire             lk_merge_overrun,
 
   output wire             rp_record_sent,
   output wire             rp_record_dropped,
+  output wire             rp_frame_aborted,
   output wire             rp_line_overrun,
   output wire             rp_line_done,
   output wire [15:0]      rp_line_cycles,
@@ -439,7 +441,7 @@ module pem_record_path #(
     .clk(clk),
     .rst_n(rst_n),
     .pipe_clear(pipe_clear),
-    .frame_start(ev_frame_start),
+    .frame_accepted(fe_frame_accepted),
     .frame_end(ev_frame_end),
     .work_idle(work_idle),
     .record_valid(record_valid),
@@ -458,7 +460,8 @@ module pem_record_path #(
     .host_taking(host_taking),
     .frame_ready(frame_ready),
     .rp_record_sent(rp_record_sent),
-    .rp_record_dropped(rp_record_dropped)
+    .rp_record_dropped(rp_record_dropped),
+    .rp_frame_aborted(rp_frame_aborted)
   );
 
   always @(posedge clk or negedge rst_n) begin

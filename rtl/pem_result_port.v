@@ -4,7 +4,7 @@ module pem_result_port (
   input  wire         rst_n,
   input  wire         pipe_clear,
 
-  input  wire         frame_start,
+  input  wire         frame_accepted,
   input  wire         frame_end,
   input  wire         work_idle,
 
@@ -27,7 +27,8 @@ module pem_result_port (
   output reg          host_taking,
   output wire         frame_ready,
   output reg          rp_record_sent,
-  output reg          rp_record_dropped
+  output reg          rp_record_dropped,
+  output wire         rp_frame_aborted
 );
 
   localparam IDLE = 2'd0;
@@ -52,6 +53,7 @@ module pem_result_port (
   reg  [5:0]  flags;
   reg  [5:0]  trailer_flags;
 
+  wire        frame_open;
   wire        start_aborted;
   wire        start_header;
   wire        start_record;
@@ -62,8 +64,8 @@ module pem_result_port (
   // Headers go in as one word, records as two groups of four and trailers as
   // one group of four, so a record takes three cycles with the decision.
   // The finalizer has reserved room for every record before it arrives.
-  assign start_aborted = (state == IDLE) & ~pipe_clear & aborted_pending;
-  assign start_header = (state == IDLE) & ~pipe_clear & ~aborted_pending & header_pending;
+  assign start_header = (state == IDLE) & ~pipe_clear & header_pending;
+  assign start_aborted = (state == IDLE) & ~pipe_clear & ~header_pending & aborted_pending;
   assign start_record = (state == IDLE) & ~pipe_clear & ~aborted_pending & ~header_pending & record_valid;
   assign start_trailer = (state == IDLE) & ~pipe_clear & ~aborted_pending & ~header_pending
                          & ~record_valid & end_pending & work_idle;
@@ -103,10 +105,15 @@ module pem_result_port (
   end
 
   // FRAME STATE
-  // A BIST run drops the frame, and a frame whose header went out gets a
-  // trailer with the aborted flag once the run is over. Flags raised in the
-  // cycle in which the trailer starts still belong to its frame, because the
-  // next frame cannot start before the trailer is queued.
+  // A frame is open from its acceptance until its trailer is queued. A BIST
+  // run that starts while it is open drops it: the header still goes out, then
+  // a trailer with the aborted flag once the run is over, and the frame is
+  // counted once as aborted. Flags raised in the cycle in which the trailer
+  // starts still belong to its frame, because the next frame cannot start
+  // before the trailer is queued.
+  assign frame_open = frame_accepted | header_pending | in_frame;
+  assign rp_frame_aborted = pipe_clear & frame_open & ~aborted_pending;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
@@ -120,19 +127,18 @@ module pem_result_port (
       flags <= 6'd0;
       trailer_flags <= 6'd0;
     end else begin
-      if (pipe_clear) begin
+      if (frame_accepted) begin
+        header_pending <= 1'b1;
+      end else if (start_header) begin
         header_pending <= 1'b0;
+      end
+
+      if (pipe_clear) begin
         end_pending <= 1'b0;
-        if (in_frame) begin
+        if (frame_open) begin
           aborted_pending <= 1'b1;
         end
       end else begin
-        if (frame_start) begin
-          header_pending <= 1'b1;
-        end else if (start_header) begin
-          header_pending <= 1'b0;
-        end
-
         if (frame_end) begin
           end_pending <= 1'b1;
         end else if (start_trailer) begin

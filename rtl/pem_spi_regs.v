@@ -17,6 +17,7 @@ module pem_spi_regs (
   input  wire        lk_initialized,
   input  wire        fe_frame_active,
   input  wire        bist_active,
+  input  wire        rp_frame_aborted,
 
   input  wire        lk_unlabeled,
   input  wire        lk_merge_overrun,
@@ -251,6 +252,7 @@ module pem_spi_regs (
     .lk_initialized(lk_initialized),
     .fe_frame_active(fe_frame_active),
     .bist_active(bist_active),
+    .rp_frame_aborted(rp_frame_aborted),
     .lk_unlabeled(lk_unlabeled),
     .lk_merge_overrun(lk_merge_overrun),
     .rp_line_overrun(rp_line_overrun),

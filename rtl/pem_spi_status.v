@@ -10,6 +10,7 @@ module pem_spi_status (
   input  wire         lk_initialized,
   input  wire         fe_frame_active,
   input  wire         bist_active,
+  input  wire         rp_frame_aborted,
   input  wire         lk_unlabeled,
   input  wire         lk_merge_overrun,
   input  wire         rp_line_overrun,
@@ -35,9 +36,9 @@ module pem_spi_status (
   reg  [15:0]  record_count;
   reg  [15:0]  line_max;
   reg  [8:0]   free_low;
-  reg          bist_active_last;
-  wire         frame_aborted;
   wire         frame_ignored;
+  wire [1:0]   ignored_step;                 // a frame cut by a run and a refused frame can fall in one cycle
+  wire [16:0]  ignored_sum;
   wire [5:0]   sticky_events;
   wire         ack_sync;
   wire         load;
@@ -45,17 +46,10 @@ module pem_spi_status (
   wire [113:0] live;
 
   // EVENTS
-  assign frame_aborted = bist_active & ~bist_active_last & fe_frame_active;
-  assign frame_ignored = fe_frame_ignored | frame_aborted;
+  assign frame_ignored = fe_frame_ignored | rp_frame_aborted;
+  assign ignored_step = {1'b0, fe_frame_ignored} + {1'b0, rp_frame_aborted};
+  assign ignored_sum = {1'b0, ignored_count} + {15'd0, ignored_step};
   assign sticky_events = {fe_line_length_error, rp_record_dropped, frame_ignored, rp_line_overrun, lk_merge_overrun, lk_unlabeled};
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_active_last <= 1'b0;
-    end else begin
-      bist_active_last <= bist_active;
-    end
-  end
 
   // STICKY FLAGS
   // An event in the cycle of its clear wins, so no event is lost.
@@ -76,15 +70,13 @@ module pem_spi_status (
       frame_count <= 16'd0;
       record_count <= 16'd0;
     end else if (clear_counters) begin
-      ignored_count <= {15'd0, frame_ignored};
+      ignored_count <= {14'd0, ignored_step};
       dropped_count <= {15'd0, rp_record_dropped};
       unlabeled_count <= {15'd0, lk_unlabeled};
       frame_count <= {15'd0, fe_frame_accepted};
       record_count <= {15'd0, rp_record_sent};
     end else begin
-      if (frame_ignored & ~&ignored_count) begin
-        ignored_count <= ignored_count + 16'd1;
-      end
+      ignored_count <= ignored_sum[16] ? 16'hffff : ignored_sum[15:0];
       if (rp_record_dropped & ~&dropped_count) begin
         dropped_count <= dropped_count + 16'd1;
       end

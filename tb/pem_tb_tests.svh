@@ -1123,9 +1123,14 @@
   endtask
 
   // BIST WHILE FRAMES STREAM
+  localparam int EARLY_RUN_OFFSET = 300;          // cycles after the frame's acceptance
+  localparam int FINAL_PASS_RUN_OFFSET = 2700;    // cycles after the end of the frame's last line
+
   task automatic test_bist_stream();
     logic [15:0] status;
     longint      cycles;
+    longint      accept_cycle;
+    longint      last_end;
     int          start;
     int          frame;
     int          bist_frame;
@@ -1153,11 +1158,8 @@
     check_value("BIST_STATUS after a run during a frame", status, BIST_ALL_PASSED);
     wait_initialized(50.0);
     wait_stream_quiet(500, 100.0);
-    // The frame was accepted before the run. Its header may not have been
-    // sent yet, and then the frame leaves no word at all.
-    check(rx_frames - start <= 1, $sformatf("%0d frames out of the one cut by BIST", rx_frames - start));
-    if (rx_frames > start)
-      void'(compare_frame(start, bist_frame, frames_accepted, COMPARE_ABORTED));
+    check_value("frames out of the one cut by BIST", rx_frames - start, 1);
+    void'(compare_frame(start, bist_frame, frames_accepted, COMPARE_ABORTED));
     frames_accepted++;
     send_and_check(frame, 1);
     check_counter("IGNORED after BIST dropped a frame", REG_IGNORED, 16'h0001);
@@ -1211,13 +1213,80 @@
     sensor_wait();
     wait_initialized(50.0);
     wait_stream_quiet(500, 100.0);
-    check(rx_frames - start <= 1, $sformatf("%0d frames out of the one cut by an aborted run", rx_frames - start));
-    if (rx_frames > start)
-      void'(compare_frame(start, frame, frames_accepted, COMPARE_ABORTED));
+    check_value("frames out of the one cut by an aborted run", rx_frames - start, 1);
+    void'(compare_frame(start, frame, frames_accepted, COMPARE_ABORTED));
     frames_accepted++;
     send_and_check(frame, 1);
     check_counter("IGNORED after an aborted run dropped a frame", REG_IGNORED, 16'h0001);
     check_register("STATUS after the frame", REG_STATUS, 16'h0001);
+
+    // RUN BEFORE THE FIRST ROW IS LINKED
+    // The header is queued at the frame's acceptance, so a run that comes
+    // before the first row reaches the linker still gives header and trailer.
+    if (!load_case("end_burst"))
+      return;
+    configure_thresholds(case_t_lo, case_t_hi);
+    clear_counters();
+    start = rx_frames;
+    sensor_start(0, VBLANK_SAFE);
+    wait (pix_fv);
+    accept_cycle = pclk_cycles;
+    wait (pclk_cycles >= accept_cycle + EARLY_RUN_OFFSET);
+    bist_request(1'b1);
+    bist_start_cycle = update_dr_cycle;
+    check(bist_start_cycle - accept_cycle < 1500 - 24,
+          $sformatf("the early run starts %0d cycles after the frame's acceptance", bist_start_cycle - accept_cycle));
+    wait (pclk_cycles >= bist_start_cycle + 24);
+    bist_quiet = 1'b1;
+    wait (pclk_cycles >= bist_start_cycle + BIST_MARCH_CYCLES);
+    bist_quiet = 1'b0;
+    wait_bist_done(1500.0, cycles, status);
+    bist_request(1'b0);
+    sensor_wait();
+    wait_initialized(50.0);
+    wait_stream_quiet(500, 100.0);
+    check_value("frames out of the one cut before its first row", rx_frames - start, 1);
+    void'(compare_frame(start, 0, frames_accepted, COMPARE_ABORTED));
+    check_value("records of the frame cut before its first row", rx_record_count[start], 0);
+    frames_accepted++;
+    send_and_check(0, 1);
+    check_counter("IGNORED after a run before the first row", REG_IGNORED, 16'h0001);
+    check_register("FRAMES after a run before the first row", REG_FRAMES, 16'h0002);
+
+    // RUN DURING THE FINAL PASS
+    // The run starts after the rows that follow the frame (no frame active)
+    // and while the final pass still sends the 100 contours that close there.
+    clear_counters();
+    spi_write(REG_STICKY, 16'h003F);
+    start = rx_frames;
+    sensor_start(0, VBLANK_SAFE);
+    wait (sensor_line == frame_height[0] - 1);
+    wait (sensor_line == -1);
+    last_end = sensor_line_cycle[frame_height[0] - 1] + LINE_PIXELS;
+    wait (pclk_cycles >= last_end + FINAL_PASS_RUN_OFFSET);
+    spi_read(REG_STATUS, status);
+    check(!status[1], $sformatf("STATUS 0x%04h shows no frame active before the run in the final pass", status));
+    bist_request(1'b1);
+    bist_start_cycle = update_dr_cycle;
+    wait (pclk_cycles >= bist_start_cycle + 24);
+    bist_quiet = 1'b1;
+    wait (pclk_cycles >= bist_start_cycle + BIST_MARCH_CYCLES);
+    bist_quiet = 1'b0;
+    wait_bist_done(1500.0, cycles, status);
+    bist_request(1'b0);
+    wait_initialized(50.0);
+    wait_stream_quiet(500, 100.0);
+    check_value("frames out of the one cut in its final pass", rx_frames - start, 1);
+    void'(compare_frame(start, 0, frames_accepted, COMPARE_ABORTED));
+    check(rx_record_count[start] > 0 && rx_record_count[start] < expected_record_count[0],
+          $sformatf("the run came while the final pass sent records (%0d of %0d sent)", rx_record_count[start],
+                    expected_record_count[0]));
+    frames_accepted++;
+    check_counter("IGNORED after a run in the final pass", REG_IGNORED, 16'h0001);
+    spi_read(REG_STICKY, status);
+    check(status[3], $sformatf("STICKY 0x%04h flags the frame dropped in its final pass", status));
+    send_and_check(0, 1);
+    check_register("FRAMES after a run in the final pass", REG_FRAMES, 16'h0002);
 
     check_stream_health();
   endtask

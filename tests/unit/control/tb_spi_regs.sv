@@ -16,6 +16,7 @@ module tb_spi_regs;
   reg         lk_initialized = 1'b0;
   reg         fe_frame_active = 1'b0;
   reg         bist_active = 1'b0;
+  reg         rp_frame_aborted = 1'b0;
   reg         lk_unlabeled = 1'b0;
   reg         lk_merge_overrun = 1'b0;
   reg         rp_line_overrun = 1'b0;
@@ -51,6 +52,7 @@ module tb_spi_regs;
     .lk_initialized(lk_initialized),
     .fe_frame_active(fe_frame_active),
     .bist_active(bist_active),
+    .rp_frame_aborted(rp_frame_aborted),
     .lk_unlabeled(lk_unlabeled),
     .lk_merge_overrun(lk_merge_overrun),
     .rp_line_overrun(rp_line_overrun),
@@ -151,7 +153,8 @@ module tb_spi_regs;
   localparam FRAME_ACCEPTED = 6;
   localparam RECORD_SENT = 7;
   localparam LINE_DONE = 8;
-  localparam BIST_ACTIVE = 9;
+  localparam FRAME_ABORTED = 9;
+  localparam IGNORED_AND_ABORTED = 10;
 
   task pulse;
     input integer which;
@@ -167,7 +170,11 @@ module tb_spi_regs;
         FRAME_ACCEPTED: fe_frame_accepted = 1'b1;
         RECORD_SENT: rp_record_sent = 1'b1;
         LINE_DONE: rp_line_done = 1'b1;
-        default: bist_active = 1'b1;
+        FRAME_ABORTED: rp_frame_aborted = 1'b1;
+        default: begin
+          fe_frame_ignored = 1'b1;
+          rp_frame_aborted = 1'b1;
+        end
       endcase
       @(negedge clk);
       lk_unlabeled = 1'b0;
@@ -179,7 +186,7 @@ module tb_spi_regs;
       fe_frame_accepted = 1'b0;
       rp_record_sent = 1'b0;
       rp_line_done = 1'b0;
-      bist_active = 1'b0;
+      rp_frame_aborted = 1'b0;
     end
   endtask
 
@@ -253,12 +260,13 @@ module tb_spi_regs;
     pulse(FRAME_ACCEPTED);
     pulse(FRAME_ACCEPTED);
     pulse(RECORD_SENT);
-    pulse(BIST_ACTIVE);
+    pulse(FRAME_ABORTED);
+    pulse(IGNORED_AND_ABORTED);
     settle;
     spi_read(7'h05, value);
     check16(value, 16'h001B, "STICKY");
     spi_read(7'h08, value);
-    check16(value, 16'd2, "IGNORED");
+    check16(value, 16'd4, "IGNORED");
     spi_read(7'h09, value);
     check16(value, 16'd1, "DROPPED");
     spi_read(7'h0A, value);

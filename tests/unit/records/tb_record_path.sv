@@ -84,6 +84,7 @@ module tb_record_path;
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),
+    .fe_frame_accepted(ev_frame_start),
     .fe_line_length_error(fe_line_length_error),
     .lk_unlabeled(lk_unlabeled),
     .lk_merge_overrun(lk_merge_overrun),
