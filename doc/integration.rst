@@ -74,9 +74,18 @@ Sign-off holds the die to these budgets at the pads, in every mode and at every 
    * - ``res_ready``
      - Input delay 4.5 ns maximum, 1.0 ns minimum
      - Rising ``rclk`` at its pad
-   * - SPI and JTAG pins
-     - 40% of the clock's period
-     - ``sclk`` (25 MHz), ``tck`` (20 MHz)
+   * - ``spi_cs_n``, ``spi_mosi``
+     - Input delay 40% of the period (16 ns) maximum, 0 minimum
+     - Falling ``sclk`` (25 MHz) at its pad
+   * - ``spi_miso``
+     - Output delay 40% of the period (16 ns)
+     - Rising ``sclk`` at its pad
+   * - ``jtag_tms``, ``jtag_tdi``
+     - Input delay 40% of the period (20 ns) maximum, 0 minimum
+     - Falling ``tck`` (20 MHz) at its pad
+   * - ``jtag_tdo``
+     - Output delay 40% of the period (20 ns)
+     - Rising ``tck`` at its pad
 
 ``rclk`` is ``pclk`` forwarded from the clock trunk through an output pad like the result pins'
 own, so the host should capture ``res_data`` and ``res_valid`` on ``rclk``. Inputs see a
