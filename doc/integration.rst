@@ -138,5 +138,10 @@ In the system
 - A JTAG host that stops ``tck`` between scans gives at least one ``tck`` cycle after the
   Update-DR of ``BIST_CTRL``, and keeps ``tck`` running while it polls ``BIST_STATUS``; the
   Interface of the edge particle measurer gives the rule under Memory self-test.
-- Lines must start at least 1,280 cycles apart and frames need 4,096 cycles of vertical
-  blanking, as the Interface of the edge particle measurer states under Sensor input.
+- Lines must start at least 1,280 cycles apart. The vertical blanking grows with the contours
+  still open when ``pix_fv`` falls, from about 2,600 cycles to 4,650 cycles when all 256 labels
+  hold reported contours, as the Interface of the edge particle measurer states under Sensor
+  input.
+- A line that closes more than 36 reported contours overruns its 1,280 cycles and sets the line
+  overrun flag, although its records stay exact (Interface of the edge particle measurer, SPI
+  register port, ``LINE_MAX``).

@@ -95,23 +95,27 @@ All signal pins are 3.3 V pads with a 1.2 V core. Outputs drive a 10 pF board lo
 Sensor input
 ------------
 
-A line is 1024 pixels with ``pix_lv`` high, followed by at least 256 cycles with ``pix_lv`` low,
-so the line period is at least 1,280 cycles. Lines count only while ``pix_fv`` is high. A frame
-holds 3 to 1024 lines. A line with another number of pixels sets the line-length flag, and so does
-a line that starts less than 1,224 cycles after the start of the line before or a line beyond the
-1024th. A short line is completed with zero pixels and a long one is cut at 1024 pixels. A line
-that starts too early or beyond the 1024th is skipped. Inputs are
-sampled on the rising edge of ``pclk`` and must be valid from 4.5 ns after an edge of ``pclk``
-at the pin until 1.0 ns after the next one.
+A line is 1024 pixels with ``pix_lv`` high, followed by at least 256 cycles with ``pix_lv`` low, so
+the line period is at least 1,280 cycles. Lines count only while ``pix_fv`` is high. A frame holds 3
+to 1024 lines. A line with another number of pixels sets the line-length flag. A short line is
+completed with zero pixels and a long one is cut at 1024 pixels. A line that starts less than 1,224
+cycles after the start of the last line taken, or beyond the 1024th, is skipped and sets the
+line-length flag too. A skipped line does not restart the count. Inputs are sampled on the rising
+edge of ``pclk`` and must be valid from 4.5 ns after an edge of ``pclk`` at the pin until 1.0 ns
+after the next one.
 
 A frame is accepted at the rising edge of ``pix_fv`` when all of these hold: the chip has finished
 its initialization after reset or after a self-test run, the previous frame's results are
 complete (its trailer is in the result queue), ``CTRL.enable`` is set, no self-test run is active
 and the result queue has room for a header and a trailer. Otherwise the whole frame is ignored,
-counted in ``IGNORED`` and flagged in ``STICKY``. The chip needs a vertical blanking of at least
-4,096 cycles (three line periods and 256 cycles for the last records) between the fall of ``pix_fv`` and the next rise, because it
-links the last two rows and closes every open contour after the frame ends. A frame that starts
-sooner is ignored unless the end processing has already finished.
+counted in ``IGNORED`` and flagged in ``STICKY``.
+
+The chip links the last two rows and closes every open contour after the frame ends, so it needs a
+vertical blanking between the fall of ``pix_fv`` and the next rise. With a ready host this is
+2,600 cycles plus 8 cycles for each reported contour and 4 for each unreported contour that is
+open when ``pix_fv`` falls. A blanking of 4,096 cycles therefore covers 187 open reported contours,
+and the most that the 256 labels allow (256 reported contours) needs 4,650 cycles. A frame that
+starts sooner is ignored unless the end processing has already finished.
 
 Edge detection
 --------------
@@ -161,8 +165,8 @@ projection of the contour's points, ``p_k = (X8 C_k + Y8 S_k + 8192) >> 14`` (ar
 shift), where ``C_k`` and ``S_k`` are ``16384 cos t_k`` and ``16384 sin t_k`` rounded half away
 from zero. The width at angle ``k`` is ``max_k - min_k``. The maximum Feret diameter is the
 largest width and the minimum Feret diameter the smallest, each with the lowest ``k`` that gives
-it. The bounding box holds the integer pixel positions of the points. The edge count saturates at
-65,535.
+it. The bounding box holds the smallest and largest ``x`` and ``y`` of the contour's edge pixels,
+not of the sub-pixel points. The edge count saturates at 65,535.
 
 Result stream
 -------------
@@ -173,7 +177,9 @@ may change ``res_ready`` from 1.0 ns after an ``rclk`` edge and must have it sta
 that edge, and it samples ``res_data`` on the next ``rclk`` edge.
 
 Each accepted frame gives a header, its records and a trailer, in that order. The order of the
-records within a frame is free.
+records within a frame is free. The header is queued within a few cycles of the frame's acceptance
+(the rising edge of ``pix_fv`` that the chip accepts), before any record of the frame. Room for the
+header and the trailer is checked at the acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +189,8 @@ records within a frame is free.
      - Content
    * - Header
      - 1
-     - ``{4'h8, frame[11:0]}``, the number of accepted frames since reset, from 0
+     - ``{4'h8, frame[11:0]}``, the number of frames accepted before it since reset, modulo
+       4096 (``FRAMES`` counts the same frames, and ``CTRL.clear`` clears it too)
    * - Record
      - 8
      - ``{4'h1, 4'h0, max_angle[3:0], min_angle[3:0]}``, Feret maximum, Feret minimum,
@@ -207,25 +214,27 @@ Feret diameters are in eighths of a pixel. Trailer flags:
      - A line held more than 32 merges (two contours may be reported apart).
    * - 3
      - A line's work was not retired within 1,280 cycles of its start, or before the next line
-       started.
+       started. The rows linked after the frame ends count as lines.
    * - 4
      - Records were dropped.
    * - 5
      - A line had another length than 1024 pixels.
 
-The result queue holds 64 words. A closed contour reserves room for its record and for a trailer
-when its record is read. Without room it waits while the host takes a word in every cycle. After a
+The result queue holds 64 words, and the output stage (the output register and two prefetch
+registers) holds three more. Room for a record, or for a frame's header and trailer, is counted in
+the 64 words of the queue. A closed contour reserves room for its record and for a trailer when its
+record is read. Without room it waits while the host takes a word in every cycle. After a
 cycle in which the host took no word, the next closed contour is read at once and, if it is
 reported, dropped whole and counted. A host that holds ``res_ready`` low therefore loses whole
-records and never a header or a trailer. While a self-test run is active
-``res_valid`` is low. Words already queued stay queued and are sent after the run, and a frame
-whose header was sent before the run is closed with a trailer that has the aborted flag.
+records and never a header or a trailer. While a self-test run is active ``res_valid`` is low.
+Words already queued stay queued and are sent after the run.
 
 SPI register port
 -----------------
 
 The port is SPI mode 0. A transfer is 24 bits, most significant bit first, framed by
-``spi_cs_n`` low. ``spi_mosi`` is sampled on the rising edge of ``sclk``. Bit 23 is 1 for a
+``spi_cs_n`` low. Between transfers ``spi_cs_n`` must be high at one rising edge of ``sclk`` or
+more. ``spi_mosi`` is sampled on the rising edge of ``sclk``. Bit 23 is 1 for a
 write and 0 for a read, bits 22 to 16 are the address and bits 15 to 0 the write data. On a read,
 ``spi_miso`` changes after a rising edge of ``sclk`` and carries data bit 15 after the eighth
 rising edge and the next bit after each next edge, so the host samples bits 15 to 0 on the rising
@@ -264,7 +273,8 @@ read. The port needs a free-running ``sclk``, because status reaches it through 
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 initialized (tables ready after reset or a self-test run), bit 1 frame active, bit 2 self-test active
+     - Bit 0 initialized (low from ``rst_n`` or the start of a self-test run until the tables are
+       ready), bit 1 frame active, bit 2 self-test active
    * - 0x05
      - ``STICKY``
      - RW1C
@@ -308,19 +318,34 @@ read. The port needs a free-running ``sclk``, because status reaches it through 
      - Records sent
 
 Counters are 16 bits and saturate. ``CTRL.clear`` and ``rst_n`` clear them, ``LINE_MAX`` and
-``FREE_LOW`` too. Unused addresses read 0 and ignore writes. Writes to read-only registers are
-ignored. ``T_LO``, ``T_HI`` and ``CTRL.enable`` take effect at the next accepted frame start, so a
-write during a frame does not change that frame. Status and counters are copied to the SPI clock
-domain continuously and a read shows them a few ``sclk`` cycles late. A sticky bit that is set by
-an event in the cycle in which it is cleared stays set.
+``FREE_LOW`` too. Unused addresses, and the bits that a register does not list (``CTRL`` above
+bit 1, ``T_LO`` and ``T_HI`` above bit 12), read 0 and ignore writes. Writes to read-only registers
+are ignored. ``CTRL.enable`` is sampled at each rising edge of ``pix_fv``. ``T_LO`` and ``T_HI``
+take effect at the next accepted frame start, so a write during a frame does not change that frame.
+Status and counters are copied to the SPI clock domain continuously and a read shows them a few
+``sclk`` cycles late. A sticky bit that is set by an event in the cycle in which it is cleared
+stays set.
 
 ``LINE_MAX`` is the number of ``pclk`` cycles from the start of a line's linking to the moment at
 which all the work of that line, including the row-end write-back and the reads of the contours
-that it closed, has been retired. It must stay at or below 1,280. The record path reads a closed contour every three cycles
-until the result queue's room is committed, and then at the host's pace of one record every eight
-cycles, so a line that closes up to 36 reported contours retires within 1,280 cycles with a ready
-host. When a line's work is still running as the next line starts, ``LINE_MAX`` records the
-cycles up to that start and the line overrun flag is set.
+that it closed, has been retired. A line whose work runs past 1,280 cycles sets the line overrun
+flag. When a line's work is still running as the next line starts, ``LINE_MAX`` records the cycles
+up to that start.
+
+The record path reads a closed contour every three cycles until the result queue's room is
+committed, and then at the host's pace of one record every eight cycles. The line budget's 64 label
+changes are the new labels and unions of one row. The contours that a line closes are not part of
+that count, and the design retires a line within 1,280 cycles only while the line closes at most 36
+reported contours, with a ready host. A line that closes more, which the budget allows (a row of 37
+or more new labels whose contours all end on the next line, for instance), sets the line overrun
+flag, and ``LINE_MAX`` reads 1,280 at a 1,280-cycle line period. Every record stays exact. Such a
+line misses the throughput target of the requirements.
+
+The rows linked after the frame ends are timed as lines too, and the last of them, which closes
+the contours that the frame's last rows leave, has no next line to cut it. A frame whose last rows
+leave 60 reported contours therefore sets trailer bit 3 and ``STICKY`` bit 2 (36 do not) and
+``LINE_MAX`` reads more than 1,280, although no sensor line overran. The bound of 1,280 on
+``LINE_MAX`` holds for sensor lines.
 
 JTAG test access port
 ---------------------
@@ -344,7 +369,7 @@ bits. It is low outside the Shift-IR and Shift-DR states.
      - 1 bit
    * - ``1000``
      - ``BIST_CTRL``
-     - 1 bit, the self-test request
+     - 1 bit, the self-test request. Capture-DR loads the request as last written.
    * - ``1001``
      - ``BIST_STATUS``
      - 16 bits, read only
@@ -361,10 +386,11 @@ Memory self-test
 
 A run tests all ten memories in parallel with the March C- algorithm, both ports of each two-port
 memory. It is started by an Update-DR of ``BIST_CTRL`` with a 1 while the request was 0. The
-request is a level. Clearing it aborts a run. Writing 1 again while it is 1 starts nothing. The
-TAP reports done only when the pixel clock domain has acknowledged the present request, and busy
-otherwise, so a stale done from an earlier run is never shown. A run takes about 20,500 ``pclk``
-cycles and must end within 50,000.
+request is a level. Clearing it aborts a run. Writing 1 again while it is 1 starts nothing.
+``BIST_STATUS`` shows done only when the pixel clock domain has acknowledged the present request,
+so a stale done from an earlier run is never shown. It shows busy while the request is set and not
+yet done, or while the acknowledge of an earlier request is still high, and neither done nor busy
+when idle. A run takes about 20,500 ``pclk`` cycles and must end within 50,000.
 
 The TAP acts only on rising edges of ``tck``, and a host may stop ``tck`` low between scans. The
 TAP loads the request bit at the rising edge that leaves Update-DR and passes it to the pixel
@@ -377,9 +403,12 @@ one is still high, as when the request is cleared and set again with ``pclk`` st
 the TAP until the TAP has seen the acknowledge fall, which takes four rising edges of ``tck``
 after it falls; a host that polls ``BIST_STATUS`` until done gives them.
 
-A run is a state of the pixel clock domain. The frame in progress is dropped and counted in
-``IGNORED``. ``res_valid`` stays low during the run. After the run the chip initializes its tables
-again, which takes about 260 cycles, before it accepts a frame. ``pclk`` must run during a run.
+A run is a state of the pixel clock domain. A self-test run that starts after a frame is accepted
+and before its trailer is queued drops the frame. The frame's header is sent, then a trailer with
+the aborted flag once the run is over, and the frame is counted once in ``IGNORED`` and flagged in
+``STICKY`` bit 3. ``res_valid`` stays low during the run. After the run the chip initializes its
+tables again, which takes about 260 cycles, before it accepts a frame. ``pclk`` must run during a
+run.
 
 Resets
 ------
@@ -402,9 +431,11 @@ Resets
 
 While ``rst_n`` is low, ``res_valid`` and ``spi_miso`` are low and no pixel, SPI transfer or
 result word is taken. After it rises the chip initializes for about 260 ``pclk`` cycles
-(``STATUS.initialized`` then rises) and ignores frames that start earlier. The SPI domain leaves
-reset at the second rising edge of ``sclk`` after ``rst_n`` rises. A transfer is served only if
-``spi_cs_n`` was high at a rising edge of ``sclk`` after that, so a transfer that was already
+(``STATUS.initialized`` then rises) and ignores frames that start earlier. A frame whose ``pix_fv``
+is already high when the pixel domain leaves reset is ignored too. Each such frame is counted in
+``IGNORED`` and flagged in ``STICKY`` bit 3. The SPI domain leaves reset at the second rising edge
+of ``sclk`` after ``rst_n`` rises. A transfer is served only if ``spi_cs_n`` was high at a rising
+edge of ``sclk`` after that, so a transfer that was already
 selected when the reset ended, or that starts in the first ``sclk`` cycle after it, is ignored
 whole, and the next one is served. ``rst_n`` alone leaves the TAP as it is. If a
 self-test run was active, it is aborted, and the TAP shows busy until the host clears the
@@ -417,10 +448,13 @@ applied whole or not at all.
 
 ``pclk`` may stand through ``rst_n`` and after it, as with a sensor that starts its clock only
 once it is configured. The pixel domain then stays in reset until the second rising edge of
-``pclk``, while the SPI domain leaves reset with ``sclk`` and serves transfers. A configuration
-write made in that time, at any ``sclk`` rate, is applied within a few ``pclk`` cycles of the
-pixel domain leaving reset, before the initialization ends, so it holds for the first frame that
-the chip accepts.
+``pclk``, while the SPI domain leaves reset with ``sclk`` and serves transfers. The SPI side sends
+the first configuration write made in that time at once, and the pixel domain applies it within a
+few ``pclk`` cycles of leaving reset. The SPI side holds each later write until the pixel side has
+acknowledged the first, which needs ``pclk`` and then two to three ``sclk`` periods, and then sends
+the held writes together. With ``sclk`` at 2 MHz or faster every such write holds for the first
+frame that the chip accepts. At a slower ``sclk`` the writes after the first are applied within
+three ``sclk`` periods and a few ``pclk`` cycles of the pixel domain leaving reset.
 
 Production test
 ---------------

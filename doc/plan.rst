@@ -41,7 +41,7 @@ cannot be held. A line is 1024 pixels in a line period of at least 1,280 cycles.
      - Seven 256x64 record and descriptor macros, run registers, write queue
    * - Finalizer
      - Feret widths, maximum and minimum over the lanes, strong test, result stream
-     - Reduction chain through the tiles, 64-word result queue
+     - Reduction chain through the tiles, 64-word result queue with a three-word output stage
 
 Edges are found two rows behind the input. The Sobel window of row ``y - 1`` is complete when
 row ``y`` arrives, and its non-maximum suppression needs the magnitudes of the rows around it,
@@ -100,10 +100,23 @@ Frames
 
 When ``pix_fv`` falls the two rows still inside the pipeline are linked with border rows below
 them, then a final pass in which nothing is seen closes every open contour, and the trailer follows
-the records. This takes two line periods plus the final pass and the finalizer's drain, so the
-interface asks for 4,096 cycles of vertical blanking (three line periods and the drain). A frame that starts
-sooner, during initialization or during a self-test run is ignored and counted. Every label is
-free at each accepted frame start.
+the records. A frame is accepted only once the previous trailer is queued and every label is free,
+so the vertical blanking that the interface asks for is set by this end processing:
+
+- The border rows start 1,280 and 2,560 cycles after the start of the last sensor line. The front
+  end ends the frame 1,048 cycles after the second and then waits a guard of 15 cycles. ``pix_fv``
+  falls 1,024 cycles after the last line's start at the earliest, which leaves about 2,600 cycles.
+- The contours that the frame's last rows leave close when the last border row ends. The finalizer
+  reads them every three cycles until the result queue's room is committed and then at the host's
+  pace of one record (8 words) every eight cycles, and a contour that is not reported costs a read
+  of about three cycles.
+- The trailer is queued after the last read.
+
+The interface therefore asks for 2,600 cycles plus 8 for each reported contour and 4 for each
+unreported one that is open when ``pix_fv`` falls. All 256 labels in reported contours, which four
+rows of 64 new labels reach inside the line budget, need 4,650 cycles. A frame that starts sooner,
+during initialization or during a self-test run is ignored and counted. Every label is free at each
+accepted frame start.
 
 Memories
 --------
@@ -163,7 +176,8 @@ Clocks and resets
      - TAP
 
 The three input clocks are asynchronous to each other. Configuration written over SPI reaches
-``pclk`` through a request and acknowledge handshake and takes effect at the next frame start.
+``pclk`` through a request and acknowledge handshake. The thresholds take effect at the next
+accepted frame start, and the enable bit is sampled at each rising edge of ``pix_fv``.
 Status and counters go back to ``sclk`` through a second handshake. The self-test request crosses
 from ``tck`` as a level through a two-stage synchronizer, and its acknowledge and done return the
 same way.
@@ -323,8 +337,13 @@ Budgets
      - March C- is 10 operations a word: 2 x 10 x 1024 = 20,480 cycles for the two-port row
        buffers, plus the request's synchronizer and the sequencer's start and end
    * - Line
-     - 1,280 cycles with 64 label changes and 32 merges
-     - Measured by ``LINE_MAX`` in the workload run
+     - 1,280 cycles with 64 label changes (new labels and unions in one row) and 32 merges
+     - Measured by ``LINE_MAX`` in the workload run. The contours that a line closes are not part of
+       the count, and the record path retires a line within 1,280 cycles only while the line closes
+       at most 36 reported contours, at eight cycles a record to a ready host. A line that closes
+       more, which the budget allows, sets the line overrun flag and ``LINE_MAX`` reads 1,280 at the
+       1,280-cycle line period, while every record stays exact. Such a line misses the throughput
+       target of the requirements.
 
 Pixel inputs arrive 4.5 ns late and 1.0 ns early against the ``pclk`` pin. With the capture
 flip-flops about 3 ns after the pin at the slow corner (1.6 ns at the fast corner), setup has

@@ -15,7 +15,8 @@ WIDTH = model.WIDTH
 HORIZONTAL_BLANKING = 256
 VERTICAL_BLANKING = 8192
 
-# Three 1,280-cycle line periods plus 256 cycles for the finalizer's drain.
+# Three 1,280-cycle line periods plus 256 cycles, enough for frames that leave up to 187
+# reported contours open at their end.
 MINIMUM_VERTICAL_BLANKING = 4096
 
 BACKGROUND = 100
