@@ -188,3 +188,37 @@ their ``+test`` argument.
      - ``mbist`` (``tck`` stopped at the first edge holds the request back; stopped after the
        second, a whole run passes without ``tck``; a held-back request starts four edges after
        ``tck`` resumes)
+   * - P8
+     - A self-test run that started after the rows following a frame had been linked, while the
+       final pass still sent the frame's records, gave an aborted trailer, but ``IGNORED`` and
+       ``STICKY`` bit 3 counted the abort only while the front end's frame was active, which ends
+       before the final pass.
+     - medium
+     - The result port counts the abort on the condition that gives the aborted trailer: a run
+       that starts while a frame is open, from its acceptance until its trailer is queued.
+     - ``bist_stream`` (run during the final pass of ``end_burst``)
+   * - P9
+     - The header was queued at the linker's frame start, about two line periods after the frame
+       was accepted, so a run in that time left no header and no trailer while ``FRAMES`` counted
+       the frame, and every later header number was one behind.
+     - medium
+     - The header is queued at the frame's acceptance, and a run that starts before it is written
+       keeps it pending ahead of the aborted trailer.
+     - ``bist_stream`` (run 375 cycles after the acceptance, then a frame numbered on)
+   * - P10
+     - The SPI and JTAG input budgets were referenced to the rising edge of ``sclk`` and ``tck``,
+       which times a host that launches at the capture edge. A mode 0 SPI host and a JTAG
+       controller launch after the falling edge, which leaves 4 ns and 5 ns, and no mode timed
+       that window.
+     - medium
+     - The input delays count from the falling edge, 40% of the period at most and 0 at least.
+     - Sign-off timing of the routed layout in every mode
+   * - P11
+     - A line may close more contours than the record path retires in the 256 cycles after its
+       pixels: 36 reported contours at the host's pace of eight cycles a record. A row of 37 or
+       more new labels, inside the budget of 64 label changes, whose contours all end on the
+       next line sets the line overrun flag.
+     - medium
+     - No design change: every record stays exact, and the interface, the plan's budget and the
+       README list the miss of the throughput target with its figure.
+     - ``flags`` (``close_burst``, 48 contours closing on one line, overrun expected)
