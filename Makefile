@@ -74,14 +74,17 @@ ci:
 
 # FULL RUN
 # The project's own checks cover what the sign-off command does not measure: insertion and
-# skew with the SRAM clock pins, the hold-cell share, the signal layers, the scan shift through every chain, the
-# four-state netlist run, the test-pin map, the self-test's fault detection, the bench's long run
-# of the counts' saturation and the antenna probe of the GDS. Each runs once on a damaged input as well. The antenna probe takes about
-# half an hour on one core, so it runs beside the others and its log is shown at the end.
+# skew with the SRAM clock pins, the hold-cell share, the signal layers, the edge that the SPI
+# and JTAG inputs are timed from, the scan shift through every chain, the four-state netlist run,
+# the test-pin map, the self-test's fault detection, the bench's long run of the counts'
+# saturation and the antenna probe of the GDS. Each runs once on a damaged input as well. The
+# antenna probe takes about half an hour on one core, so it runs beside the others and its log
+# is shown at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
 # hand-off views follow, from the same layout, whatever the verdict.
-OWN_CHECKS := clock-check hold-share signal-layers scan-shift x-check test-pin-map-check bist-fault long-bench
-OWN_SELFTESTS := clock-check-selftest hold-share-selftest signal-layers-selftest scan-shift-selftest x-check-selftest \
+OWN_CHECKS := clock-check hold-share signal-layers host-inputs scan-shift x-check test-pin-map-check bist-fault long-bench
+OWN_SELFTESTS := clock-check-selftest hold-share-selftest signal-layers-selftest host-inputs-selftest scan-shift-selftest \
+  x-check-selftest \
   test-pin-map-selftest bist-fault-selftest long-bench-selftest antenna-probe-selftest
 ANTENNA_LOG := build/backend_scratch/antenna_probe.log
 

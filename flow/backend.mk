@@ -155,3 +155,23 @@ handoff: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.gds
 	@ls $(HANDOFF_DIR)
 
 .PHONY: handoff
+
+# HOST INPUT EDGE
+# The SPI and JTAG inputs are timed from the falling edge of sclk and tck, where their hosts
+# launch them, with slack at the slow corner in the functional mode; the other modes source the
+# same budget file. Sign-off's budget item judges only the percentage. The self-test times a copy
+# of the constraints whose input delays refer to the rising edge, and must see it fail.
+host-inputs: $(CHECK_ODB)
+	$(CHECK_ENV) $(PNR) -log $(LOG_DIR)/host_inputs.log scripts/host_inputs.tcl
+
+host-inputs-selftest: $(CHECK_ODB)
+	@rm -rf $(CHECK_SCRATCH)/rising_constraints && mkdir -p $(CHECK_SCRATCH)/rising_constraints
+	cp constraints/*.sdc $(CHECK_SCRATCH)/rising_constraints/
+	sed -i 's/ -clock_fall//' $(CHECK_SCRATCH)/rising_constraints/pem_host.sdc
+	! grep -q clock_fall $(CHECK_SCRATCH)/rising_constraints/pem_host.sdc
+	! CHECK_ODB=$(CHECK_ODB) CHECK_REPORTS=$(CHECK_SCRATCH) FLOW_SDC=$(CHECK_SCRATCH)/rising_constraints/pem_func.sdc \
+	  $(PNR) -log $(CHECK_SCRATCH)/host_inputs.log scripts/host_inputs.tcl
+	grep -q "HOST INPUTS FAIL: 8 of 8" $(CHECK_SCRATCH)/host_inputs.rpt
+	@echo "host inputs self-test: the budgets on the rising edge fail"
+
+.PHONY: host-inputs host-inputs-selftest
