@@ -34,10 +34,16 @@ $(RESULTS_DIR)/5_dpl.odb $(RESULTS_DIR)/5_dpl.def $(RESULTS_DIR)/5_dpl.v &: $(ca
 $(RESULTS_DIR)/placed.png: $(call stamp,picture,$(FLOW_PICTURE_INPUTS))
 	QT_QPA_PLATFORM=offscreen $(VIEW) -log $(LOG_DIR)/picture.log flow/picture.tcl
 
-.PHONY: floorplan scan pdn gpl dpl picture
+$(RESULTS_DIR)/final.png: $(call stamp,picture_final,flow/picture.tcl $(RESULTS_DIR)/final.def)
+	PICTURE_STAGE=final PICTURE_FILE=final.png QT_QPA_PLATFORM=offscreen $(VIEW) -log $(LOG_DIR)/picture_final.log \
+	  flow/picture.tcl
+	convert $@ -resize 1000x1000 -colors 64 $(RESULTS_DIR)/layout.png
+
+.PHONY: floorplan scan pdn gpl dpl picture picture-final
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 scan: $(RESULTS_DIR)/3_scan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 gpl: $(RESULTS_DIR)/4_gpl.odb
 dpl: $(RESULTS_DIR)/5_dpl.odb
 picture: $(RESULTS_DIR)/placed.png
+picture-final: $(RESULTS_DIR)/final.png
