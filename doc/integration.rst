@@ -124,8 +124,9 @@ The LEF gives each bond pad's position.
 Power
 -----
 
-At the dense-edge workload the die takes 78.6 mW at the typical corner, and the static drop at
-that power is 0.31% on VDD and 0.25% on VSS (whole sign-off of commit 9491f5a). The limit there
+At the dense-edge workload the die takes 78.8 mW at the typical corner, and the static drop at
+that power is 0.30% on VDD and 0.26% on VSS (whole sign-off with ``--record`` of commit
+a5ea6f4). The limit there
 is 1.6%, which is 2% at 1.25 times the power, since static drop scales with current.
 
 In the system

@@ -198,17 +198,15 @@ at most eight sinks, the kit's fanout limit, the gated trees of the SPI and stat
 first so that the root's tree balances against them. One delay buffer on the branch that comes
 out later sets the SRAM pins ahead of the flip-flops. The leaves of the fenced result registers
 would get a buffer ahead of them if their mean arrival came more than 0.08 ns before the tree's;
-on the layout below it came 0.01 ns after, and none was needed.
+on the layout below it came 0.005 ns before, and none was needed.
 ``sclk`` and ``tck`` get trees of their own from their pads; each lockup latch hangs on the clock
 net of the flip-flop before it, whose last bit it holds.
 
-On the layout of commit f31f055 at the slow corner (the project's clock check): the registers are
-clocked 2.880 to 3.115 ns after the ``pclk`` pin, 2.946 ns on average; the SRAM pins 2.645 to
-2.769 ns, 0.275 ns ahead of the registers on average; the insertion is therefore 3.115 ns and the
-skew 0.470 ns, against 3.5 ns and 0.6 ns. ``rclk`` reaches its pad's input 0.848 ns after the
-``pclk`` pin. On the layouts from commit 58775c4 to ab2ce37 the check read 3.146 ns. The tree
-stage has not changed since, and the check now reads the port net as sign-off does, which gives
-the pad a sharper input edge.
+On the layout of commit e5dfe08 at the slow corner (the project's clock check): the registers are
+clocked 2.972 to 3.173 ns after the ``pclk`` pin, 3.048 ns on average; the SRAM pins 2.624 to
+2.707 ns, 0.403 ns ahead of the registers on average; the insertion is therefore 3.173 ns and the
+skew 0.550 ns, against 3.5 ns and 0.6 ns. ``rclk`` reaches its pad's input 0.829 ns after the
+``pclk`` pin.
 
 Test
 ----
@@ -296,9 +294,12 @@ outside them, so the die is 2,682 um on a side (floorplan report of the layout a
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit fb163d8, after the record path changes that the first placement and
-the workload run called for. The outline above is fixed from that netlist. A later RTL change
-needs a reason from a sign-off report, a review or a failing test.
+The RTL was frozen at commit fb163d8, after the record path changes that the first placement and
+the workload run called for, and the outline above is fixed from that netlist. A later RTL change
+needs a reason from a sign-off report, a review or a failing test. One change followed, at commit
+23f1149: the result port queues a frame's header at its acceptance and counts a self-test run
+that drops an open frame (design review table, P8 and P9), which moved the cell count by less
+than 0.1%.
 
 Power grid
 ~~~~~~~~~~

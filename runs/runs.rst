@@ -318,3 +318,53 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; no signal shape above Metal5
      - 1,090,786 um2
      - release_run.rst
+   * - Self-test run cutting a frame: probe bench of the run's start over the final pass of ``end_burst``, then the bench with two new cases, before and after the fix (simulator's compiled mode)
+     - 7431e88 and 23f1149
+     - RTL simulation; before the fix ``bist_stream`` fails 10 of 134 checks (no header or trailer for a frame cut before its first row, ``IGNORED`` 0 after a run in the final pass), after it all twelve runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - self_test_abort.rst
+   * - Function checks (``make lock-design-bench``, four jobs) beside the layout build
+     - e5dfe08
+     - bench 17 of 17 (57 s beside the flow), coverage 99.0% / 97.9% by the bench alone, mutants 26 of 30 (survivors 9, 25, 28; 1 caught by the fault run) and 18 of 20 (92, 93)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - self_test_abort.rst
+   * - Layout from an empty build folder (``make final``, eight threads), falling-edge SPI and JTAG budgets
+     - e5dfe08
+     - final layout in about 22 minutes (DEF after 3.5); router 0 violations, 0 antennas; global routing 7 gcell edges over the adjusted capacity; the flow's timer +0.411 ns on extracted wires; host inputs setup +2.117 to +3.440 ns from the falling edge
+     - +0.411 (flow)
+     - 0
+     - -
+     - 7 edges (adjusted)
+     - 0
+     - 53,694 cells
+     - host_inputs.rst
+   * - ``make signoff SIGNOFF_FLAGS="--release --record"`` on the new layout
+     - 1d75567
+     - own checks pass but the test-pin map (out of date after the new layout, regenerated in a5ea6f4); every self-test fails on its damaged input; antenna probe 0 markers in 2,326 s; sign-off refused the flags (SIGNOFF ERROR, a release compares with the record, which is written in a run of its own), so no hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_run.rst
+   * - Whole sign-off with ``--record`` on the new layout
+     - a5ea6f4
+     - SIGNOFF OPEN, 28 checks pass, only routing's top-layer item (``tool:``) open; ``runs/signoff.csv`` renewed; bench 41.7 s beside the other checks and the antenna probe
+     - +0.255 (``res_data[10]``; +0.558 inside)
+     - 0
+     - +0.082
+     - 7 edges (adjusted)
+     - clean; no signal shape above Metal5
+     - 1,084,866 um2
+     - release_run.rst
