@@ -1,9 +1,67 @@
 Release run
 ===========
 
-What sign-off's release bars say of the design as it stands: ``signoff run
+Release run on 2c1db24 (new layout)
+-----------------------------------
+
+The layout was built again from an empty build folder for the RTL of 23f1149 (a self-test run's
+abort counted on the frame that the result port holds open, and the header queued at the frame's
+acceptance) and the constraints of e5dfe08 (SPI and JTAG inputs timed from the falling edge).
+Three runs followed, one at a time:
+
+- ``make signoff SIGNOFF_FLAGS="--release --record"`` on 1d75567: the project's checks passed but
+  the test-pin map, which the new layout had put out of date (regenerated in a5ea6f4), and each
+  self-test failed on its damaged input; the antenna probe found 0 markers (31 rules, 2,326 s).
+  Sign-off refused the two flags together (``SIGNOFF ERROR: CI and releases compare figures with
+  the record; write it in a run of your own``), so no hand-off views were written.
+- ``signoff run signoff/pem_chip.toml -j 8 --record`` on a5ea6f4 (about an hour, beside the
+  antenna probe): ``SIGNOFF OPEN``, 28 checks pass, routing's top-layer item open as the
+  ``tool:`` row; ``runs/signoff.csv`` renewed and committed in 2c1db24.
+- ``make signoff SIGNOFF_FLAGS=--release`` on 2c1db24 (58 min 40 s at eight threads, the layout
+  up to date)::
+
+    PASS  bench        17 of 17 items passed, 286 s
+    PASS  slack        96 of 96 items passed, 379 s
+    PASS  coverage     3 of 3 items passed, 382 s
+    FAIL  routing      5 of 6 items passed, 737 s
+            fail top_layer: 43 nets above Metal5: jtag_tdi on TopMetal2 at 2043.000 105.000 um, ...
+    PASS  sdc          54 of 54 items passed, 767 s
+    PASS  ir           2 of 2 items passed, 1749 s
+    PASS  gatesim      24 of 24 items passed, 1819 s
+    PASS  mutants      2 of 2 items passed, 2054 s
+            pass all: 86.667 % (at least 85), 26 of 30 caught
+            pass control: 90 % (at least 70), 18 of 20 caught
+    PASS  drc          3 of 3 items passed, 2504 s
+    PASS  lvs          24 of 24 items passed, 2712 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pem_chip (not signed off): 29 passed; failed: routing; not applicable: frozen,
+    rebuilt, levels, faults
+
+The one failure is the ``tool:`` row of ``signoff/pending``. The figures: setup +0.25493 ns (the
+result output ``res_data[10]`` at the slow corner; +0.558 ns inside the core), hold +0.082356 ns
+(a scan input of the status snapshot at the fast corner), output hold +0.657 ns, 78.762 mW, IR
+drop 0.30% on VDD and 0.26% on VSS, 53,663 cells, 3.707 m of wire, every one as recorded. The
+effective SDC of sign-off's timing carries ``-clock_fall`` on the four SPI and JTAG inputs. The
+mutant survivors are 1 (caught by the memory fault run, which does not count at a release), 9,
+25 and 28, and in the control draw 92 (the self-test's port register) and 93 (the saturation of
+``RECORDS``, killed by the long run): the same mutants as before, the control ones renumbered by
+the changed status block. Coverage by the design's bench alone is 98.95% of lines and 97.92% of
+branches. The twelve bench runs took 42.4 s (``rtl_simulation_s``) beside the antenna probe. The
+project's checks passed (insertion 3.173 ns, skew 0.550 ns, hold cells 1.66%, signal layers, the
+SPI and JTAG input edge, 8 chains, 22,850 four-state samples, the memory fault run on the final
+netlist, the long run's 588 checks, antenna probe 0 markers in 2,774 s), each self-test failed on
+its damaged input, and the hand-off views were written.
+
+Alone at one job (``--only lock,design,bench -j 1``) the bench took 41 s on the bench of
+2c1db24, over its 40 s; the two new self-test cases were then shortened to aborted runs
+(ae8790a), after which it took 37.9 s alone. FUNCTION2_SUMMARY
+
+Release run on c1ca09d
+----------------------
+
+What sign-off's release bars said of the design as it then stood: ``signoff run
 signoff/pem_chip.toml --release -j 8`` on commit c1ca09d, on the build folder of ``make
-signoff`` (layout of f31f055, unchanged since), in a folder of its own. It took 39 min 29 s.
+signoff`` (layout of f31f055), in a folder of its own. It took 39 min 29 s.
 A release applies the same checks as a whole run, counts the mutants by the design's bench
 alone (the memory fault run, listed under ``[[extra_bench]]``, does not count) and lets no item
 stay open.

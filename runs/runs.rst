@@ -368,3 +368,23 @@ is standard-cell area without fill. Each run has a record beside this table.
      - clean; no signal shape above Metal5
      - 1,084,866 um2
      - release_run.rst
+   * - Release run (``make signoff SIGNOFF_FLAGS=--release``) on the new layout
+     - 2c1db24
+     - release bars: only routing's top-layer item (``tool:``) fails, 29 checks pass, record 17 of 17, mutants 26 of 30 and 18 of 20, gate simulation 24 of 24; own checks pass, self-tests fail on damage, antenna probe 0 markers, hand-off views written; bench 42.4 s beside the antenna probe; 58 min 40 s
+     - +0.255 (``res_data[10]``; +0.558 inside)
+     - 0
+     - +0.082 (all modes)
+     - 7 edges (adjusted)
+     - clean; no signal shape above Metal5
+     - 1,084,866 um2
+     - release_run.rst
+   * - Bench alone at one job (``--only lock,design,bench -j 1``), before and after the two new self-test cases were shortened to aborted runs
+     - 2c1db24 bench; ae8790a
+     - RTL simulation; 41 s, then 37.9 s; ``bist_stream`` on the RTL before the repair fails 8 of 122 checks with the shortened cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_run.rst
