@@ -388,3 +388,13 @@ is standard-cell area without fill. Each run has a record beside this table.
      - -
      - -
      - release_run.rst
+   * - Function checks on the shortened bench (``--only lock,design,bench,coverage,mutants,gatesim -j 8``)
+     - ae8790a
+     - bench 17 of 17 (42.0 s at eight jobs), coverage 99.07% / 98.07% (99.0% / 97.9% by the bench alone), gate simulation 24 of 24 on both netlists, mutants 26 of 30 by the bench alone and 18 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_run.rst

@@ -133,3 +133,9 @@ release run on 916aca1 (release_run.rst) failed on this item alone.
 Tried again on fe297f3 in a new session, still under sign-off 1.6d (``--only routing``, build
 folder ``routing_check_s20``, the layout of f31f055; 208 s): ``OPEN routing 5 of 6 items
 passed``, the same 43 nets on TopMetal2, all of them port pins on bond pads.
+
+Tried again on the new layout of e5dfe08, still under sign-off 1.6d, in the whole run with
+``--record`` on a5ea6f4 (``OPEN routing 5 of 6 items passed``) and in the release run on
+2c1db24 (``FAIL routing 5 of 6 items passed``): the same 43 nets on TopMetal2, all of them port
+pins on bond pads. The project's check on that layout decoded 1,587,866 shapes and vias of
+64,125 routed signal nets and found none above Metal5 (``SIGNAL LAYERS PASS``).

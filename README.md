@@ -47,12 +47,12 @@ it ran on.
 | Line work (`bench_line_cycles`), the bench's workload | <= 1,280 cycles | 1,243 (lines closing up to 36 reported contours) | release run, bench `workload` | 2c1db24 | met |
 | Line work, a line that closes 37 to 64 reported contours (inside the budget) | <= 1,280 cycles | 1,280 with the line overrun flag (36: 1,275, no flag); `close_burst` (48) overruns in the bench's `flags` run ([record](runs/line_closes.rst)) | probe bench on the RTL; release run | 23f1149; 2c1db24 | **not met** (listed miss, no design change) |
 | Self-test (`bench_bist_cycles`) | < 50,000 cycles | 20,527 | release run, bench `mbist` | 2c1db24 | met |
-| Bench runs on RTL | all pass | 12 of 12 | release run | 2c1db24 | met |
+| Bench runs on RTL | all pass | 12 of 12 | release run; function run (`--only lock,design,bench,coverage,mutants,gatesim -j 8`) | 2c1db24; ae8790a | met |
 | Bench run time, all runs | under 40 s | 37.9 s alone at one job (`--only lock,design,bench -j 1`) and 42 s at eight jobs (`--only ...,mutants,gatesim`), after the two new self-test cases were shortened; 42.4 s (`rtl_simulation_s`) in the release run beside the antenna probe, 41.7 s in the record run and 41 s alone at one job before that | `signoff --only`; release run; record run | ae8790a; 2c1db24, a5ea6f4 | not met under load; met alone |
-| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run | 2c1db24 | met |
-| Line and branch coverage | 90% | 99.0% / 97.9% by the design's bench alone; 99.07% / 98.07% with the memory fault run | release run | 2c1db24 | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release | release run | 2c1db24 | met |
-| Mutants, control | 14 of 20 | 18 of 20 (survivor 93 killed by the long run, which the mutant step does not run) | release run | 2c1db24 | met |
+| Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run; function run | 2c1db24; ae8790a | met |
+| Line and branch coverage | 90% | 98.95% / 97.92% by the design's bench alone (release run); 99.07% / 98.07% with the memory fault run (record run on a5ea6f4, and function run on ae8790a) | release run; function run | 2c1db24; ae8790a | met |
+| Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (survivors 1, 9, 25, 28) | release run; function run | 2c1db24; ae8790a | met |
+| Mutants, control | 14 of 20 | 18 of 20 (survivors 92 and 93; 93 killed by the long run, which the mutant step does not run) | release run; function run | 2c1db24; ae8790a | met |
 | Cells | about 30,000 (plan) | 53,663 at 12 lanes | release run (`synth_cells`) | 2c1db24 | above plan |
 | Outline at 54% | from measured areas | core 1,972.3 x 1,973.2 um, die 2,682 um (7.19 mm2) | release run | 2c1db24 | met |
 | Setup, every mode, slow corner | >= 0 | +0.255 ns (`res_data[10]` output); +0.558 ns inside the core | release run | 2c1db24 | met |
