@@ -23,7 +23,13 @@ module pem_tb;
   logic        rst_n = 1'b1;
   logic        test_mode = 1'b0;
 
+  // The chip is built at its own lane count unless the build names another with
+  // PEM_TB_LANES; the runs at another count read cases made for it (+cases=FOLDER/).
+`ifdef PEM_TB_LANES
+  pem_chip #(.LANES(`PEM_TB_LANES)) dut (
+`else
   pem_chip dut (
+`endif
     .pclk(pclk),
     .pix_data(pix_data),
     .pix_lv(pix_lv),
@@ -106,7 +112,11 @@ module pem_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("[%0t] run %s, pclk period %0.3f ns", $time, test_name, pclk_period_ns);
+    void'($value$plusargs("cases=%s", case_folder));
+    $display("[%0t] run %s, pclk period %0.3f ns, cases from %s", $time, test_name, pclk_period_ns, case_folder);
+`ifdef PEM_TB_LANES
+    $display("[%0t] chip built with LANES = %0d", $time, `PEM_TB_LANES);
+`endif
     test_chosen = 1'b1;
     if (!(test_name inside {"workload", "mbist", "regs", "tap", "backpressure", "resets", "review_linking",
                             "review_frames", "bist_stream", "particles", "flags", "clock_stops", "saturation",

@@ -28,6 +28,7 @@
   logic [19:0]  case_words [0:WORD_LIMIT];
 
   string case_name = "";
+  string case_folder = "tests/cases/";
   bit    case_loaded = 1'b0;
   int    case_frames = 0;
   int    case_t_lo = 0;
@@ -57,7 +58,8 @@
     return 1'b1;
   endfunction
 
-  // Loads tests/cases/NAME.* and splits the expected words into frames.
+  // Loads NAME.* from the case folder (tests/cases/ unless +cases= names another)
+  // and splits the expected words into frames.
   // Returns 0, after a failure message, when the case is missing or malformed.
   function automatic bit load_case(input string name);
     string config_path;
@@ -71,9 +73,9 @@
 
     case_loaded = 1'b0;
     case_name = name;
-    config_path = {"tests/cases/", name, ".cfg.hex"};
-    pixel_path = {"tests/cases/", name, ".pix.hex"};
-    word_path = {"tests/cases/", name, ".exp.hex"};
+    config_path = {case_folder, name, ".cfg.hex"};
+    pixel_path = {case_folder, name, ".pix.hex"};
+    word_path = {case_folder, name, ".exp.hex"};
 
     if (!file_exists(config_path) || !file_exists(pixel_path) || !file_exists(word_path)) begin
       fail($sformatf("case %s: a case file is missing (%s, %s, %s)", name, config_path, pixel_path, word_path));

@@ -1713,7 +1713,7 @@
       return;
     for (int f = 0; f <= FRAME_LIMIT; f++)
       case_unlabeled[f] = 32'hFFFF_FFFF;
-    $readmemh({"tests/cases/", case_name, ".unl.hex"}, case_unlabeled);
+    $readmemh({case_folder, case_name, ".unl.hex"}, case_unlabeled);
     if (case_unlabeled[case_frames - 1] == 32'hFFFF_FFFF || case_unlabeled[case_frames] != 32'hFFFF_FFFF) begin
       fail($sformatf("case %s: the unlabeled counts file does not hold %0d entries", case_name, case_frames));
       return;
