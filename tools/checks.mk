@@ -178,3 +178,56 @@ long-bench-frames-wrap-selftest:
 
 .PHONY: long-bench long-bench-selftest long-bench-frames long-bench-frames-selftest \
   long-bench-frames-wrap-selftest
+
+# OTHER LANE COUNTS
+# The chip's LANES parameter takes 12, 14 or 16, and the bench proper runs the chip as built, at
+# 12. This builds the bench with the chip at 14 and at 16 lanes and runs +test=particles on the
+# cases that the reference model writes for that count: all its frames, records compared word for
+# word at the result pins. The self-test moves one constant of the 16-lane table by one in a copy
+# of the RTL and must see the run fail.
+LANES_DIR := build/lanes_bench
+LANES_COUNTS := 14 16
+LANES_PLUSARGS := +test=particles +period_ns=10 +verilator+seed+1
+LANES_CONSTANT_LINE := 3: quarter = 13623;
+LANES_DAMAGED_DIR := build/lanes_bench_damaged
+LANES_DAMAGED_RTL := $(patsubst rtl/pem_lane_projection.v,$(LANES_DAMAGED_DIR)/pem_lane_projection.v,$(RTL_FILES))
+
+# $(call lanes_bench,FOLDER,LANES,RTL FILES): writes the cases for LANES, builds the bench with
+# the chip at LANES in FOLDER and runs it.
+define lanes_bench
+	rm -rf $(1) && mkdir -p $(1)/cases
+	python3 model/make_cases.py --out $(1)/cases --lanes $(2) > $(1)/cases.log
+	grep -q "^lanes $(2), " $(1)/cases/particles.note.txt
+	$(SIM) verilate $(LONG_FLAGS) -DPEM_TB_LANES=$(2) --Mdir $(1)/obj $(NETLIST_MODELS) $(3) tb/pem_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/long_bench $(LANES_PLUSARGS) +cases=$(1)/cases/ > $(1)/run.log 2>&1 || true
+	grep -q "chip built with LANES = $(2)$$" $(1)/run.log
+endef
+
+lanes-bench:
+	@failed=""; \
+	for lanes in $(LANES_COUNTS); do \
+	  $(MAKE) --no-print-directory lanes-bench-one LANES_ONE=$$lanes || failed="$$failed $$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LANES BENCH FAIL at LANES =$$failed"; exit 1; fi; \
+	echo "LANES BENCH PASS at LANES = $(LANES_COUNTS)"
+
+lanes-bench-one:
+	$(call lanes_bench,$(LANES_DIR)/lanes$(LANES_ONE),$(LANES_ONE),$(RTL_FILES))
+	@grep -E "case particles:|checks passed|FAIL" $(LANES_DIR)/lanes$(LANES_ONE)/run.log || true
+	@grep -q "^BENCH PASS" $(LANES_DIR)/lanes$(LANES_ONE)/run.log \
+	  || { tail -20 $(LANES_DIR)/lanes$(LANES_ONE)/run.log; echo "LANES $(LANES_ONE) BENCH FAIL"; exit 1; }
+	@echo "LANES $(LANES_ONE) BENCH PASS"
+
+lanes-bench-selftest:
+	@mkdir -p $(LANES_DAMAGED_DIR)
+	test "$$(grep -c '$(LANES_CONSTANT_LINE)' rtl/pem_lane_projection.v)" = 1
+	sed 's/$(LANES_CONSTANT_LINE)/3: quarter = 13624;/' rtl/pem_lane_projection.v \
+	  > $(LANES_DAMAGED_DIR)/pem_lane_projection.v
+	grep -q '3: quarter = 13624;' $(LANES_DAMAGED_DIR)/pem_lane_projection.v
+	$(call lanes_bench,$(LANES_DAMAGED_DIR)/lanes16,16,$(LANES_DAMAGED_RTL))
+	grep -q "^BENCH FAIL" $(LANES_DAMAGED_DIR)/lanes16/run.log
+	grep -m 1 "records outside the model's" $(LANES_DAMAGED_DIR)/lanes16/run.log
+	@echo "lanes bench self-test: the RTL whose 16-lane constant for step 3 is 13624 fails"
+
+.PHONY: lanes-bench lanes-bench-one lanes-bench-selftest
