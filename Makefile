@@ -22,7 +22,7 @@ include tools/tools.mk
 -include tools/checks.mk
 
 help:
-	@echo "make synth | place | ci | check | check-selftest | early | equiv-synth | equiv-placed | signoff | antenna-probe | long-bench"
+	@echo "make synth | place | ci | check | check-selftest | early | equiv-synth | equiv-placed | signoff | antenna-probe | long-bench | lanes-bench"
 
 # SYNTHESIS
 synth: $(SYNTH_OUT_DIR)/$(TOP).v
@@ -58,9 +58,24 @@ check-selftest: $(PLACED_DEF)
 check-cases:
 	python3 model/make_cases.py --check tests/cases
 
+# The particles case, which the bench runs at every lane count, must change its words when any
+# constant of the lanes' quarter table moves by one, at 12, 14 and 16 lanes. The self-test runs
+# the record reads case, whose words hang on no constant, and must see the check fail.
+lane-table-power:
+	python3 model/lane_table_power.py --case particles
+
+lane-table-power-selftest:
+	@mkdir -p build/lane_table_power
+	! python3 model/lane_table_power.py --case record_reads > build/lane_table_power/selftest.log 2>&1
+	@cat build/lane_table_power/selftest.log
+	grep -q "^lanes 16, case record_reads: .*, unseen " build/lane_table_power/selftest.log
+	grep -q "^LANE TABLE POWER FAIL$$" build/lane_table_power/selftest.log
+	@echo "lane table power self-test: the record reads case fails"
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken.
-CI_STEPS := lock-design-bench check-cases bist-fault-rtl bist-fault-rtl-selftest long-bench antenna-probe-selftest place \
+CI_STEPS := lock-design-bench check-cases lane-table-power lane-table-power-selftest lanes-bench lanes-bench-selftest \
+  bist-fault-rtl bist-fault-rtl-selftest long-bench antenna-probe-selftest place \
   check check-selftest equiv-placed early
 
 ci:
@@ -82,10 +97,12 @@ ci:
 # is shown at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
 # hand-off views follow, from the same layout, whatever the verdict.
-OWN_CHECKS := clock-check hold-share signal-layers host-inputs scan-shift x-check test-pin-map-check bist-fault long-bench
+OWN_CHECKS := clock-check hold-share signal-layers host-inputs scan-shift x-check test-pin-map-check bist-fault long-bench lanes-bench \
+  lane-table-power
 OWN_SELFTESTS := clock-check-selftest hold-share-selftest signal-layers-selftest host-inputs-selftest scan-shift-selftest \
   x-check-selftest \
-  test-pin-map-selftest bist-fault-selftest long-bench-selftest antenna-probe-selftest
+  test-pin-map-selftest bist-fault-selftest long-bench-selftest lanes-bench-selftest lane-table-power-selftest \
+  antenna-probe-selftest
 ANTENNA_LOG := build/backend_scratch/antenna_probe.log
 
 signoff:
@@ -100,7 +117,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi
 
-.PHONY: help synth place lock-design-bench early check check-placed check-floorplan check-selftest check-cases ci signoff
+.PHONY: help synth place lock-design-bench early check check-placed check-floorplan check-selftest check-cases lane-table-power lane-table-power-selftest ci signoff
 
 print-%:
 	@echo '$($*)'
