@@ -38,9 +38,11 @@ work shares the machine.
 
 The layout was built at commit e5dfe08, from the RTL of commit 23f1149 and constraints that time
 the SPI and JTAG inputs from the falling edge of their clock, and has not changed since. After
-the release run only the bench changed (ae8790a, two of its self-test cases shortened), and
-sign-off's bench, coverage, mutants and gate simulation ran again on it. The table gives each target against the latest measurement, the run that made it and the commit
-it ran on.
+the release run only the bench and the checks changed: ae8790a shortened two of the bench's
+self-test cases, and sign-off's bench, coverage, mutants and gate simulation ran again on it;
+98e929d lets the bench build the chip at another lane count, with which 6072a77 added the runs
+at 14 and 16 lanes ([runs/lane_counts.rst](runs/lane_counts.rst)). The table gives each target
+against the latest measurement, the run that made it and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -51,6 +53,8 @@ it ran on.
 | Bench run time, all runs | under 40 s | 37.9 s alone at one job (`--only lock,design,bench -j 1`) and 42 s at eight jobs (`--only ...,mutants,gatesim`), after the two new self-test cases were shortened; 42.4 s (`rtl_simulation_s`) in the release run beside the antenna probe, 41.7 s in the record run and 41 s alone at one job before that | `signoff --only`; release run; record run | ae8790a; 2c1db24, a5ea6f4 | not met under load; met alone |
 | Gate simulation, synthesized and final netlist | all runs pass | 24 of 24 items | release run; function run | 2c1db24; ae8790a | met |
 | Line and branch coverage | 90% | 98.95% / 97.92% by the design's bench alone (release run); 99.07% / 98.07% with the memory fault run (record run on a5ea6f4, and function run on ae8790a) | release run; function run | 2c1db24; ae8790a | met |
+| Bench at 14 and 16 lanes (the chip's other lane counts), particles run | all records match the model | 42 of 42 checks at each count; fails on a 16-lane constant one off ([record](runs/lane_counts.rst)) | `make lanes-bench` and its self-test | 6072a77 | met |
+| The particles case tells every lane constant | each entry moved by one changes the words | 10 of 10, 12 of 12 and 14 of 14 at 12, 14 and 16 lanes ([record](runs/lane_counts.rst)) | `make lane-table-power` and its self-test | 6072a77 | met |
 | Mutants, all modules | 26 of 30 | 26 of 30 by the design's bench alone, which binds at a release (survivors 1, 9, 25, 28) | release run; function run | 2c1db24; ae8790a | met |
 | Mutants, control | 14 of 20 | 18 of 20 (survivors 92 and 93; 93 killed by the long run, which the mutant step does not run) | release run; function run | 2c1db24; ae8790a | met |
 | Cells | about 30,000 (plan) | 53,663 at 12 lanes | release run (`synth_cells`) | 2c1db24 | above plan |
@@ -115,6 +119,9 @@ the views, the pads and the board budgets. Known weaknesses, each measured:
   design's own evaluation and the simulator's scheduling, with no single function above 10% of
   the profile ([record](runs/tck_stop.rst), [record](runs/release_run.rst)).
 
+- The chip's other lane counts, 14 and 16, run only the bench's particles run
+  ([record](runs/lane_counts.rst)); the rest of the bench, synthesis, layout and sign-off use 12.
+
 The test-pin map with every chain's order is [doc/test_pins.rst](doc/test_pins.rst), generated
 from the routed netlist. See [runs/](runs/) for the run table and the records behind these figures.
 
@@ -125,9 +132,11 @@ The test command is
     make ci
 
 It runs `signoff` on the lock, the design description, the testbench, coverage and mutants, checks
-the reference model's cases, runs the memory self-test with injected faults on the RTL, runs the
-bench's long run of the counts' saturation (`make long-bench`), runs the flow through detailed placement, proves the placed netlist
-equal to the RTL, runs early sign-off on the placed layout in every mode, holds the placed
+the reference model's cases, shows that the particles case changes with every lane constant at
+12, 14 and 16 lanes (`make lane-table-power`), runs the bench's particles run with the chip at 14
+and at 16 lanes (`make lanes-bench`), runs the memory self-test with injected faults on the RTL,
+runs the bench's long run of the counts' saturation (`make long-bench`), runs the flow through
+detailed placement, proves the placed netlist equal to the RTL, runs early sign-off on the placed layout in every mode, holds the placed
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a clean
 checkout with an empty HOME it passed in 16 min 43 s at four threads (commit 23ffd93, beside a
