@@ -139,9 +139,8 @@ runs the bench's long run of the counts' saturation (`make long-bench`), runs th
 detailed placement, proves the placed netlist equal to the RTL, runs early sign-off on the placed layout in every mode, holds the placed
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a clean
-checkout with an empty HOME it passed in 16 min 43 s at four threads (commit 23ffd93, beside a
-sign-off run of the bench, coverage, mutants and gate simulation for its first minutes) and in
-20 min 17 s alone (commit b026d2f).
+checkout with an empty HOME it passed in 14 min 34 s at four threads with nothing else running
+(commit 372ab3f, the first with the runs at 14 and 16 lanes).
 
 `make signoff` rebuilds everything from the RTL to the GDS at eight threads, runs the full
 sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
