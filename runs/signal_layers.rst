@@ -139,3 +139,11 @@ Tried again on the new layout of e5dfe08, still under sign-off 1.6d, in the whol
 2c1db24 (``FAIL routing 5 of 6 items passed``): the same 43 nets on TopMetal2, all of them port
 pins on bond pads. The project's check on that layout decoded 1,587,866 shapes and vias of
 64,125 routed signal nets and found none above Metal5 (``SIGNAL LAYERS PASS``).
+
+Tried again in a new session on 1106639, still under sign-off 1.6d. The layout was rebuilt from
+an empty build folder by ``make final`` at eight threads (13 minutes; the RTL and the layout's
+inputs are those of e5dfe08, and the wire length, 3.7067e+06 um, equals the record's). ``signoff
+run --only routing`` (build folder ``routing_check_29``, 211 s) gave ``OPEN routing 5 of 6 items
+passed`` with the same 43 nets on TopMetal2, all of them port pins on bond pads, and ``make
+signal-layers`` on that layout decoded 1,587,866 shapes and vias of 64,125 routed signal nets and
+found none above Metal5 (``SIGNAL LAYERS PASS``).
