@@ -148,7 +148,7 @@ checkout with an empty HOME it passed in 14 min 34 s at four threads with nothin
 sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
 on the GDS without credit for a diode that only a higher layer joins, about 40 minutes on four
 threads beside the rest), and writes the hand-off views. From an empty build folder the layout
-took about 20 minutes, most of it in the GDS fill; the release run on the built layout took
+took 13 minutes at eight threads on 1106639 and about 20 minutes before, most of it in the GDS fill; the release run on the built layout took
 59 minutes. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that
 moves the figures, in a run of its own, since a release compares with the record. Other
 targets: `make synth`, `make place`, `make check`, `make early`, `make antenna-probe`, `make
