@@ -142,7 +142,7 @@ detailed placement, proves the placed netlist equal to the RTL, runs early sign-
 design to the floorplan and scan targets, and sees the antenna probe fail on two small damaged
 layouts and pass on a clean one. `.ci/run` installs what it needs and calls it; on a clean
 checkout with an empty HOME it passed in 14 min 34 s at four threads with nothing else running
-(commit 372ab3f, the first with the runs at 14 and 16 lanes).
+(commit 372ab3f, the first with the runs at 14 and 16 lanes), and in 15 min 57 s on 772670b.
 
 `make signoff` rebuilds everything from the RTL to the GDS at eight threads, runs the full
 sign-off and the project's own checks (among them `make antenna-probe`, the kit's antenna deck
